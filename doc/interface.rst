@@ -174,10 +174,25 @@ Beat tags
      - patch stripe
      - ``gc_tuser`` only: the stripe number that the patch slot must hold
 
-A page is the sequence of accepted beats of one port from the first beat after
-reset or after a ``tlast`` beat, up to and including the next ``tlast`` beat.
-Its length is free (1 beat or more), and each beat carries its own offset. A
-full page carries offsets 0 to 511 once each, but nothing requires that.
+A page is the sequence of accepted beats of one port from the beat after a
+``tlast`` beat, up to and including the next ``tlast`` beat. Its length is free
+(1 beat or more), and each beat carries its own offset. A full page carries
+offsets 0 to 511 once each, but nothing requires that.
+
+The first beat that a port accepts after ``rst_n`` starts its first page only
+if its offset is 0. Otherwise the port discards that beat and every beat up to
+and including the next ``tlast`` beat, and the beat after that starts the
+first page. A source that was not reset with the engine may resume in
+mid-page, and the tail of that page is then discarded whole instead of being
+applied as a page of its own. Discarded beats are accepted at one beat per
+cycle without the grant, form no page, change no slot and are counted in
+``DISCARDED_BEATS`` alone. ``STATUS[7]`` stays 0 while a port discards.
+
+The rule takes offset 0 as the start of a page. A source that is reset with
+the engine must begin its first page at offset 0, or that page is discarded. A
+source whose pages can carry offset 0 after their first beat must restart its
+page after ``rst_n`` rather than resume it, since a tail that resumes on
+offset 0 is taken as a new page.
 
 The page's tag is the slot, remove, patch, patch slot and patch stripe of its
 first beat. A later beat of the page whose fields differ from the page's tag
@@ -493,6 +508,10 @@ write clears the counter whatever data is written.
      - ``GC_PAGES``
      - RW
      - ``[15:0]`` pages completed on ``gc_`` (applied or not)
+   * - 0x098
+     - ``DISCARDED_BEATS``
+     - RW
+     - ``[15:0]`` beats of both ports discarded after ``rst_n`` (see `Beat tags`_)
 
 ``SLOT_STATE`` and ``SLOT_COUNT`` exist for slots 0 to ``NUM_SLOTS-1``.
 The handle, stripe and counts of a FREE slot are not defined, nor is
@@ -500,7 +519,8 @@ The handle, stripe and counts of a FREE slot are not defined, nor is
 The addresses of other slots are unused. Counters are 16 bits and stop at
 0xFFFF. A write and an increment on the same ``clk`` edge leave the counter
 at the increment alone (the clear comes first). A counter counts the
-beat or page at its dispatch.
+beat or page at its dispatch, and ``DISCARDED_BEATS`` counts a beat when it
+leaves the port's buffer, by two when both ports discard one on the same edge.
 
 An APB access completes a few ``apb_pclk`` cycles after its setup phase,
 with ``apb_pready`` high for one cycle. Register contents are sampled in the
@@ -522,7 +542,12 @@ return 0) and change nothing. The APB side sees the ``clk`` domain leave
 reset at most 20 ``clk`` cycles plus 3 ``apb_pclk`` cycles after ``rst_n``
 rises, so an access that starts in the first ``apb_pclk`` cycle after the rise
 also completes with ``apb_pslverr``. An access that starts later completes
-normally, and no write is ever applied twice.
+normally, and no write is ever applied twice. This holds for a pulse on
+``rst_n`` of any width, since the ``clk`` domain reports itself out of reset
+only 16 ``clk`` cycles after its reset synchronizer releases, which is longer
+than an ``apb_pclk`` period. A page that a source resumes after ``rst_n`` in
+mid-page, at an offset other than 0, is discarded up to its ``tlast`` beat
+(see `Beat tags`_).
 
 ``apb_presetn`` resets the ``apb_pclk`` domain alone. While it is low
 ``apb_pready`` is low and no access is taken. The first access after it

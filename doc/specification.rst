@@ -144,10 +144,10 @@ stops accepting.
      - bits
      - content
    * - input
-     - 256 + tag + 2
-     - ``tdata``, ``tuser``, ``tlast`` and valid of the accepted beat
+     - 256 + tag + 3
+     - ``tdata``, ``tuser``, ``tlast``, first and discard bits of the accepted beat
    * - skid
-     - 256 + tag + 2
+     - 256 + tag + 3
      - one further beat while the arbiter or dispatch is stalled
    * - page tag
      - 4 (``host_``), 24 (``gc_``)
@@ -155,9 +155,19 @@ stops accepting.
    * - in page
      - 1
      - set by a first beat, cleared after ``tlast``
+   * - resynchronize
+     - 1
+     - set by reset, cleared by the next accepted beat
+   * - skip
+     - 1
+     - cleared by reset. An accepted beat is discarded when resynchronize is set and its offset is not 0, or when skip is set. Skip then takes the value discard and not ``tlast``
    * - ready
      - 1
      - ``tready`` before the reset gate
+
+A discarded beat is stored with its discard bit set and is dropped when it
+reaches the head, so it never reaches the arbiter. Each drop counts in
+``DISCARDED_BEATS``.
 
 A beat whose ``tuser`` bits above the offset differ from the page tag is
 marked as a tag error and is passed on to be dropped and counted at dispatch

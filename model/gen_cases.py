@@ -125,7 +125,7 @@ def basic_two_slots(case):
 def close_on_count(case):
     case.open(2, 0x21, 0x2100, 3)
     case.page(HOST, 2)
-    case.page(GC, 2, length=24, start=8)
+    case.page(GC, 2, length=24)
     case.page(HOST, 2, length=8, start=256)
 
     # the slot closed at the page end, so CLOSE is refused
@@ -141,7 +141,7 @@ def close_on_count(case):
 def add_and_remove(case):
     case.open(1, 0x31, 0x1000, 2)
     first = case.page(HOST, 1, length=64)
-    case.page(GC, 1, length=32, start=64)
+    case.page(GC, 1, length=32)
     case.page(HOST, 1, length=64, remove=1, data=first)
     case.read_slot(1)
     case.page(GC, 1, length=16, start=200)
@@ -304,7 +304,7 @@ def beats_to_closed_slots(case):
 def release_open_slot(case):
     case.open(3, 0xA3, 0xA300, 10)
     case.page(HOST, 3)
-    case.page(GC, 3, length=20, start=5)
+    case.page(GC, 3, length=20)
     case.read_slot(3)
 
     case.release(3)
@@ -425,13 +425,17 @@ def reset_in_traffic(case):
     case.reset()
     case.read_all()
 
+    # the source resumes its page in mid-page, so the tail is discarded
     case.open(0, 0xE2, 0xE200, 1)
+    case.page(HOST, 0, length=PAGE_BEATS - 100, start=100)
+    case.page(GC, 0, length=3, start=7)
+    case.read_all()
     case.page(HOST, 0, length=8)
     case.sync()
     case.read_all()
 
     # unused addresses and read-only registers
-    for address in (0x00C, 0x020, 0x050, 0x098, 0x0FC, 0xFFC, 0x002):
+    for address in (0x00C, 0x020, 0x050, 0x09C, 0x0FC, 0xFFC, 0x002):
         case.read(address)
     case.write(Register.ID, 0x12345678)
     case.write(Register.SLOT_STATE, 0xFFFFFFFF)

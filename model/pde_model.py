@@ -61,6 +61,7 @@ class Register(IntEnum):
     CMD_REFUSED = 0x08C
     HOST_PAGES = 0x090
     GC_PAGES = 0x094
+    DISCARDED_BEATS = 0x098
 
 
 COUNTERS = (
@@ -70,6 +71,7 @@ COUNTERS = (
     Register.CMD_REFUSED,
     Register.HOST_PAGES,
     Register.GC_PAGES,
+    Register.DISCARDED_BEATS,
 )
 
 
@@ -243,6 +245,8 @@ class Engine:
         self.memory = [[0] * PAGE_BEATS for _ in range(self.num_slots)]
         self.counters = {register: 0 for register in COUNTERS}
         self.pages = [None, None]
+        self.resync = [True, True]
+        self.skipping = [False, False]
         self.parity_stopped = False
 
     def _count(self, register):
@@ -310,13 +314,22 @@ class Engine:
         if data >> 256 or data < 0:
             raise ValueError("beat data is wider than 256 bits")
 
+        # a first beat after reset at an offset other than 0 ends a page begun before it
+        tag = Tag.decode(tuser)
+        if self.resync[port]:
+            self.resync[port] = False
+            self.skipping[port] = tag.offset != 0
+        if self.skipping[port]:
+            self.skipping[port] = not last
+            self._count(Register.DISCARDED_BEATS)
+            return
+
         # grants are whole pages
         if self.pages[1 - port] is not None:
             raise OrderError(
                 f"{PORT_NAMES[port]} beat while a {PORT_NAMES[1 - port]} page is in progress")
 
         page = self.pages[port]
-        tag = Tag.decode(tuser)
         if page is None:
             page = self._begin_page(port, tuser, tag)
             self.pages[port] = page

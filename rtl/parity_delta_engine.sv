@@ -93,6 +93,7 @@ module parity_delta_engine #(
   logic         host_head_last;
   logic         host_head_first;
   logic         host_head_tag_error;
+  logic         host_head_discarded;
   logic         host_pop;
   logic         gc_head_valid;
   logic [255:0] gc_head_data;
@@ -100,6 +101,7 @@ module parity_delta_engine #(
   logic         gc_head_last;
   logic         gc_head_first;
   logic         gc_head_tag_error;
+  logic         gc_head_discarded;
   logic         gc_pop;
 
   ingress_port #(
@@ -120,6 +122,7 @@ module parity_delta_engine #(
     .head_last     (host_head_last),
     .head_first    (host_head_first),
     .head_tag_error(host_head_tag_error),
+    .head_discarded(host_head_discarded),
     .head_pop      (host_pop)
   );
 
@@ -141,6 +144,7 @@ module parity_delta_engine #(
     .head_last     (gc_head_last),
     .head_first    (gc_head_first),
     .head_tag_error(gc_head_tag_error),
+    .head_discarded(gc_head_discarded),
     .head_pop      (gc_pop)
   );
 
@@ -498,7 +502,8 @@ module parity_delta_engine #(
     .count_patch_skipped (count_patch_skipped),
     .count_refused       (count_refused),
     .count_host_page     (count_host_page),
-    .count_gc_page       (count_gc_page)
+    .count_gc_page       (count_gc_page),
+    .count_discarded     ({host_head_discarded, gc_head_discarded})
   );
 
 endmodule

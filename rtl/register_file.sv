@@ -31,11 +31,12 @@ module register_file #(
   input  logic                           count_patch_skipped,
   input  logic                           count_refused,
   input  logic                           count_host_page,
-  input  logic                           count_gc_page
+  input  logic                           count_gc_page,
+  input  logic [1:0]                     count_discarded
 );
 
   localparam int NUM_SLOTS = NUM_BANKS / 2;
-  localparam int NUM_COUNTERS = 6;
+  localparam int NUM_COUNTERS = 7;
   localparam logic [31:0] ID_VALUE = 32'h5044_4501;
   localparam logic [11:0] SLOT_STATE_BASE = 12'h010;
   localparam logic [11:0] SLOT_COUNT_BASE = 12'h040;
@@ -50,7 +51,7 @@ module register_file #(
   logic                         writable;
   logic [31:0]                  read_value;
   logic [NUM_COUNTERS-1:0]      counter_select;
-  logic [NUM_COUNTERS-1:0]      counter_increment;
+  logic [NUM_COUNTERS-1:0][1:0] counter_increment;
   logic [NUM_COUNTERS-1:0][15:0] counters;
   logic [4:0]                   ready_count;
 
@@ -139,23 +140,31 @@ module register_file #(
     end
   end
 
-  // counters, the clear before the increment
-  assign counter_increment = {count_gc_page, count_host_page, count_refused, count_patch_skipped, count_tag_beat, count_slot_beat};
+  // counters, the clear before the increment; both ports can discard a beat in one cycle
+  assign counter_increment[0] = {1'b0, count_slot_beat};
+  assign counter_increment[1] = {1'b0, count_tag_beat};
+  assign counter_increment[2] = {1'b0, count_patch_skipped};
+  assign counter_increment[3] = {1'b0, count_refused};
+  assign counter_increment[4] = {1'b0, count_host_page};
+  assign counter_increment[5] = {1'b0, count_gc_page};
+  assign counter_increment[6] = 2'(count_discarded[0]) + 2'(count_discarded[1]);
 
   for (genvar index = 0; index < NUM_COUNTERS; index++) begin : counter_bank
     logic        clear;
     logic [15:0] base;
+    logic [16:0] sum;
 
     assign clear = perform & request_write & counter_select[index];
     assign base = clear ? 16'd0 : counters[index];
+    assign sum = {1'b0, base} + 17'(counter_increment[index]);
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         counters[index] <= '0;
-      end else if (counter_increment[index] && base != 16'hFFFF) begin
-        counters[index] <= base + 16'd1;
+      end else if (sum[16]) begin
+        counters[index] <= 16'hFFFF;
       end else begin
-        counters[index] <= base;
+        counters[index] <= sum[15:0];
       end
     end
   end

@@ -60,13 +60,13 @@ def test_xor_of_two_beats():
     open_slot(engine, 2)
     first = 0xF0F0 << 200 | 0x1
     second = 0x0FF0 << 200 | 0x3
-    single_beat_page(engine, HOST, 2, 3, first)
-    single_beat_page(engine, GC, 2, 3, second)
+    single_beat_page(engine, HOST, 2, 0, first)
+    single_beat_page(engine, GC, 2, 0, second)
     engine.command(command_word(Opcode.CLOSE, 2, command_id=2))
     engine.sync()
 
     page, = pages(engine)
-    assert page.beats[3] == 0xFF00 << 200 | 0x2
+    assert page.beats[0] == 0xFF00 << 200 | 0x2
     assert sum(1 for value in page.beats if value) == 1
     assert page.tag(3) == 0xC_DEFA_B403
     assert [event.word for event in events(engine)] == [
@@ -78,14 +78,14 @@ def test_xor_of_two_beats():
 def test_drain_clears_the_slot():
     engine = Engine(8)
     open_slot(engine, 0, expected=1)
-    single_beat_page(engine, HOST, 0, 9, 0x55)
+    single_beat_page(engine, HOST, 0, 0, 0x55)
     engine.sync()
     engine.command(command_word(Opcode.RELEASE, 0))
     open_slot(engine, 0, expected=1)
     single_beat_page(engine, HOST, 0, 10, 0x66)
     engine.sync()
     second = pages(engine)[1].beats
-    assert second[9] == 0 and second[10] == 0x66
+    assert second[0] == 0 and second[10] == 0x66
 
 
 def test_close_on_count():
@@ -93,7 +93,7 @@ def test_close_on_count():
     open_slot(engine, 1, expected=2)
     single_beat_page(engine, HOST, 1, 0, 1)
     assert engine.slots[1].state == State.OPEN
-    single_beat_page(engine, GC, 1, 1, 2)
+    single_beat_page(engine, GC, 1, 0, 2)
     assert engine.slots[1].state == State.CLOSED
     event, = events(engine)
     assert event.word == 0x0000_0002_CDEF_AB13
@@ -102,6 +102,50 @@ def test_close_on_count():
     assert engine.counters[Register.ERR_SLOT_BEATS] == 1
     assert engine.counters[Register.HOST_PAGES] == 2
     assert engine.counters[Register.GC_PAGES] == 1
+
+
+# pages resumed after reset
+
+def test_tail_after_reset_is_discarded():
+    engine = Engine(8)
+    open_slot(engine, 0, expected=2)
+    for offset in range(100, PAGE_BEATS):
+        engine.beat(HOST, tag_word(offset, 0), offset, offset == PAGE_BEATS - 1)
+    assert engine.memory[0] == [0] * PAGE_BEATS
+    assert engine.slots[0].received == 0
+    assert engine.counters[Register.DISCARDED_BEATS] == PAGE_BEATS - 100
+    assert sum(engine.counters.values()) == PAGE_BEATS - 100
+
+    # the next page is applied, and the gc port still waits for its first page
+    single_beat_page(engine, HOST, 0, 5, 0x77)
+    single_beat_page(engine, GC, 0, 6, 0x88)
+    assert engine.memory[0][5] == 0x77 and engine.memory[0][6] == 0
+    assert engine.slots[0].received == 1
+    assert engine.counters[Register.HOST_PAGES] == 1
+    assert engine.counters[Register.GC_PAGES] == 0
+
+
+def test_first_page_at_offset_zero_is_applied_after_reset():
+    engine = Engine(8)
+    open_slot(engine, 0)
+    single_beat_page(engine, GC, 0, 0, 0x11)
+    engine.reset()
+    open_slot(engine, 1)
+    engine.beat(HOST, tag_word(0, 1), 0x22, False)
+    engine.beat(HOST, tag_word(7, 1), 0x33, True)
+    assert engine.memory[1][0] == 0x22 and engine.memory[1][7] == 0x33
+    assert engine.slots[1].received == 1
+
+
+def test_discarded_beats_take_no_grant():
+    engine = Engine(8)
+    open_slot(engine, 2)
+    engine.beat(GC, tag_word(40, 2), 0x44, False)
+    single_beat_page(engine, HOST, 2, 0, 0x55)
+    engine.beat(GC, tag_word(41, 2), 0x66, True)
+    assert engine.memory[2][0] == 0x55
+    assert engine.memory[2][40] == 0 and engine.memory[2][41] == 0
+    assert engine.slots[2].received == 1
 
 
 def test_remove_from_zero_wraps():
@@ -116,10 +160,10 @@ def test_patch_applied():
     engine = Engine(8)
     open_slot(engine, 0, stripe=0x0100, expected=9)
     open_slot(engine, 3, stripe=0x0200, expected=9)
-    single_beat_page(engine, HOST, 3, 4, 0x0F)
-    single_beat_page(engine, GC, 0, 4, 0x3C, patch=1, patch_slot=3, patch_stripe=0x0200)
-    assert engine.memory[0][4] == 0x3C
-    assert engine.memory[3][4] == 0x0F ^ 0x3C
+    single_beat_page(engine, HOST, 3, 0, 0x0F)
+    single_beat_page(engine, GC, 0, 0, 0x3C, patch=1, patch_slot=3, patch_stripe=0x0200)
+    assert engine.memory[0][0] == 0x3C
+    assert engine.memory[3][0] == 0x0F ^ 0x3C
     assert engine.slots[0].received == 1
     assert engine.slots[3].received == 0
     assert engine.counters[Register.PATCH_SKIPPED_PAGES] == 0
@@ -135,10 +179,10 @@ def test_patch_skipped(patch_slot, patch_stripe):
     engine = Engine(8)
     open_slot(engine, 0, stripe=0x0100, expected=9)
     open_slot(engine, 3, stripe=0x0200, expected=9)
-    single_beat_page(engine, GC, 0, 4, 0x3C, patch=1, patch_slot=patch_slot,
+    single_beat_page(engine, GC, 0, 0, 0x3C, patch=1, patch_slot=patch_slot,
                      patch_stripe=patch_stripe)
-    assert engine.memory[0][4] == 0x3C
-    assert engine.memory[3][4] == 0
+    assert engine.memory[0][0] == 0x3C
+    assert engine.memory[3][0] == 0
     assert engine.slots[0].received == 1
     assert engine.slots[3].received == 0
     assert engine.counters[Register.PATCH_SKIPPED_PAGES] == 1
@@ -319,7 +363,7 @@ def test_register_map():
     open_slot(engine, 4, handle=0x12, stripe=0x3456, expected=7)
     assert engine.read(0x020) == (0x3456_1201, 0xFFFFFFFF, False)
     assert engine.read(0x050) == (0x0007_0000, 0xFFFFFFFF, False)
-    for address in (0x00C, 0x024, 0x054, 0x098, 0x002):
+    for address in (0x00C, 0x024, 0x054, 0x09C, 0x002):
         assert engine.read(address)[2] is True
     assert engine.write(Register.ID, 0) is True
     assert engine.write(0x010, 0) is True
