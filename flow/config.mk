@@ -15,8 +15,12 @@ export VERILOG_TOP_PARAMS = NUM_BANKS $(NUM_BANKS)
 export SYNTH_HDL_FRONTEND = slang
 
 FUNC_SDC_FILE ?= $(PROJECT_DIR)/flow/constraints/func.sdc
+FLOW_SDC_FILE ?= $(PROJECT_DIR)/flow/constraints/flow.sdc
+SHIFT_SDC_FILE ?= $(PROJECT_DIR)/flow/constraints/shift.sdc
 export FUNC_SDC_FILE
-export SDC_FILE = $(FUNC_SDC_FILE)
+export FLOW_SDC_FILE
+export SHIFT_SDC_FILE
+export SDC_FILE = $(FLOW_SDC_FILE)
 export ABC_CLOCK_PERIOD_IN_PS = 937
 
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \

@@ -1,14 +1,39 @@
 set block [ord::get_db_block]
 
-# each memory is clocked from the input of the nearest clock gate, so it sees
-# the clock a gate's delay before the gated flops that write it do; that covers
-# part of the memory's 55 ps of hold, and hold repair adds the rest
+# the port that a clock net comes from, through the tree's buffers
+proc clock_source { net } {
+  while { 1 } {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getIoType] eq "INPUT" } {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "" || ![string match BUF* [[$driver getMaster] getName]] } {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# each memory is clocked from the input of the nearest clock gate on clk, so it
+# sees the clock a gate's delay before the gated flops that write it do; that
+# covers part of the memory's 55 ps of hold, and hold repair adds the rest
 set gates {}
 foreach inst [$block getInsts] {
   if { [string match ICG* [[$inst getMaster] getName]] } {
-    lappend gates $inst
+    set gate_clock [[$inst findITerm CLK] getNet]
+    if { $gate_clock ne "NULL" && [clock_source $gate_clock] eq "clk" } {
+      lappend gates $inst
+    }
   }
 }
+puts "clock gates on clk: [llength $gates]"
 foreach entry $::memory_clock_pins {
   lassign $entry pin root_name
   set memory [$pin getInst]
@@ -38,7 +63,7 @@ foreach entry $::memory_clock_pins {
 # with the tree built the constraints are read again, for propagated clocks and
 # port budgets from the real arrivals; the flow clears SDC_FILE after synthesis
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC_FILE)
+read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 report_clock_min_period
 write_db $::env(RESULTS_DIR)/4_1_cts_pre_repair.odb

@@ -103,6 +103,7 @@ for { set index 0 } { $index < $chain_count } { incr index } {
 }
 
 set lockup_master [[ord::get_db] findMaster DLLx1_ASAP7_75t_L]
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set latches 0
 set index 0
 foreach chain $chains {
@@ -154,6 +155,17 @@ foreach chain $chains {
       odb::dbNet_destroy $tied
     }
   }
+
+  # port buffer beside the pin, since the last flop's output also has its own loads
+  set buffer [odb::dbInst_create $block $port_buffer_master scan_out_buffer_$index]
+  set port_net [odb::dbNet_create $block scan_out_buffered_$index]
+  $scan_out disconnect
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $port_net
+  $scan_out connect $port_net
+  set pin_box [[lindex [$scan_out getBPins] 0] getBBox]
+  $buffer setLocation [$pin_box xMin] [expr {[$pin_box yMin] + [ord::microns_to_dbu 2.0]}]
+  $buffer setPlacementStatus PLACED
   puts "scan chain $index: [llength $chain] flops"
   incr index
 }

@@ -8,6 +8,8 @@ FLOW_STAMPS = $(FLOW_BUILD)/stamps
 NUM_BANKS ?= 8
 RTL_FILE_LIST ?= $(CURDIR)/build/rtl/files.txt
 FUNC_SDC_FILE ?= $(CURDIR)/flow/constraints/func.sdc
+FLOW_SDC_FILE ?= $(CURDIR)/flow/constraints/flow.sdc
+SHIFT_SDC_FILE ?= $(CURDIR)/flow/constraints/shift.sdc
 
 # the platform sets its own list, so ours goes on the command line
 FLOW_DONT_USE = $(if $(wildcard tech/dont_use.txt),$(shell sed -e 's/\#.*//' tech/dont_use.txt | awk 'NF {print $$1}'),$(error tech/dont_use.txt is missing)) \
@@ -24,21 +26,24 @@ ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	NUM_BANKS=$(NUM_BANKS) \
 	RTL_FILE_LIST=$(RTL_FILE_LIST) \
 	FUNC_SDC_FILE=$(FUNC_SDC_FILE) \
+	FLOW_SDC_FILE=$(FLOW_SDC_FILE) \
+	SHIFT_SDC_FILE=$(SHIFT_SDC_FILE) \
 	OPENROAD_EXE=$(shell command -v openroad) \
 	OPENSTA_EXE=$(shell command -v sta) \
 	YOSYS_EXE=$(shell command -v yosys)
 
 # stage inputs, hashed by content
-FLOW_SETTINGS = $(NUM_BANKS) $(FLOW_DONT_USE) $(FUNC_SDC_FILE) $(RTL_FILE_LIST)
-FLOW_SYNTH_INPUTS = $(FLOW_CONFIG) flow/stages/synth.mk flow/cells/clock_gate.sv $(FUNC_SDC_FILE) $(RTL_FILE_LIST) \
+FLOW_SETTINGS = $(NUM_BANKS) $(FLOW_DONT_USE) $(FUNC_SDC_FILE) $(FLOW_SDC_FILE) $(RTL_FILE_LIST)
+FLOW_SYNTH_INPUTS = $(FLOW_CONFIG) flow/stages/synth.mk flow/cells/clock_gate.sv $(FUNC_SDC_FILE) $(FLOW_SDC_FILE) $(RTL_FILE_LIST) \
 	$(shell cat $(RTL_FILE_LIST) 2>/dev/null)
 FLOW_FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth flow/stages/floorplan.mk flow/floorplan.py flow/floorplan.tcl flow/pins.tcl \
 	flow/scan_replace.tcl flow/pdn.tcl $(wildcard tech/margins.csv)
 FLOW_GLOBAL_PLACE_INPUTS = $(FLOW_STAMPS)/floorplan flow/stages/place.mk flow/pins.tcl flow/scan_stitch.tcl flow/connect_supply.tcl
 FLOW_PLACE_INPUTS = $(FLOW_STAMPS)/global_place flow/report_place.tcl
-FLOW_CTS_INPUTS = $(FLOW_STAMPS)/place flow/stages/cts.mk tech/margins.csv flow/cts_setup.tcl flow/post_cts.tcl
+FLOW_CTS_INPUTS = $(FLOW_STAMPS)/place flow/stages/cts.mk tech/margins.csv flow/cts_setup.tcl flow/post_cts.tcl \
+	flow/shift_hold.tcl $(SHIFT_SDC_FILE)
 FLOW_GLOBAL_ROUTE_INPUTS = $(FLOW_STAMPS)/cts flow/stages/route.mk flow/global_route_setup.tcl
-FLOW_ROUTE_INPUTS = $(FLOW_STAMPS)/global_route flow/post_detail_route.tcl
+FLOW_ROUTE_INPUTS = $(FLOW_STAMPS)/global_route flow/pre_detail_route.tcl flow/post_detail_route.tcl
 FLOW_FINAL_INPUTS = $(FLOW_STAMPS)/route flow/final_setup.tcl flow/final_timing.tcl
 
 # $(call flow_stage,name,inputs,output,command) runs the command only when the
@@ -76,7 +81,10 @@ FLOW_PLACE_COMMAND = $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 margin = $(shell awk -F, '$$1 == "$(1)" {print $$$(2)}' tech/margins.csv)
 stage_margins = SETUP_SLACK_MARGIN=$(call margin,$(1),2) HOLD_SLACK_MARGIN=$(call margin,$(1),3)
 
-FLOW_CTS_COMMAND = $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(call stage_margins,cts) do-4_1_cts do-4_cts
+FLOW_CTS_COMMAND = $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(call stage_margins,cts) do-4_1_cts && \
+	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(call stage_margins,cts) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl \
+		RUN_LOG_NAME_STEM=4_2_shift_hold && \
+	$(ORFS) do-4_cts
 
 FLOW_GLOBAL_ROUTE_COMMAND = $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(call stage_margins,global_route) do-5_1_grt
 
@@ -133,9 +141,10 @@ ci-place: global-place
 placed-odb:
 	@echo $(FLOW_RESULTS)/3_3_place_gp.odb
 
-# hand-off views: GDS, abstract LEF, Liberty for each corner, netlist, SPEF and SDC;
-# each Liberty view is written in a session with its corner alone, since with
-# both loaded the fast view takes the slow clock-to-output
+# hand-off views: GDS, abstract LEF, Liberty for each corner, netlist, SPEF and
+# the sign-off constraints of both modes; each Liberty view is written in a
+# session with its corner alone, since with both loaded the fast view takes the
+# slow clock-to-output
 HANDOFF = $(FLOW_BUILD)/../handoff
 handoff: final
 	@for corner in slow fast; do \
@@ -143,6 +152,7 @@ handoff: final
 			> $(FLOW_BUILD)/handoff_$$corner.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/handoff_$$corner.log; exit 1; }; \
 	done
 	@mkdir -p $(HANDOFF)
-	cp $(foreach view,6_final.gds 6_final.v 6_final.spef 6_final.sdc parity_delta_engine.lef \
-		parity_delta_engine_slow.lib parity_delta_engine_fast.lib,$(FLOW_RESULTS)/$(view)) $(HANDOFF)/
+	cp $(foreach view,6_final.gds 6_final.v 6_final.spef parity_delta_engine.lef \
+		parity_delta_engine_slow.lib parity_delta_engine_fast.lib,$(FLOW_RESULTS)/$(view)) \
+		$(FUNC_SDC_FILE) flow/constraints/shift.sdc $(HANDOFF)/
 	@ls -l $(HANDOFF)

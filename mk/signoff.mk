@@ -7,10 +7,11 @@ OWN_CHECKS = scan-shift:scan_shift reset-xcheck:reset_xcheck clock-check:clock_t
 
 .PHONY: signoff own-checks
 
-# every result from the sources to GDS, then the sign-off command and the own checks
+# every result from the sources to GDS and the hand-off views, then the sign-off
+# command and the own checks
 signoff:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory final || exit 1; \
+	$(MAKE) --no-print-directory final handoff || exit 1; \
 	mkdir -p $(SIGNOFF_OUT); \
 	signoff run $(SIGNOFF_CONFIG) -j 8 --out $(SIGNOFF_OUT); status=$$?; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

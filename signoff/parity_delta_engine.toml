@@ -62,3 +62,29 @@ scheme = "other"
 from = ["rst_n", "apb_presetn"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so the resets drive the flops directly while shifting"
+
+# structure of the final netlist
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock's flops to the other's"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable", "apb_pwdata"]
+reason = "an access starts at its setup phase, and a counter write clears the counter whatever the data (Interface, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[7]", "cmd_data[42]", "cmd_data[43]", "cmd_data[44]", "cmd_data[45]", "cmd_data[46]", "cmd_data[47]"]
+reason = "reserved command fields, which the engine ignores (Interface, Commands)"
+
+[[allow]]
+what = "constant_output"
+names = ["cmd_rsp_data[3]", "cmd_rsp_data[45]", "cmd_rsp_data[46]", "cmd_rsp_data[47]"]
+reason = "top bits of the kind and state codes, whose largest values (5 for both) fit in three bits (Interface, Responses and events)"
+
+[[allow]]
+what = "constant_output"
+names = ["parity_tuser[11]"]
+reason = "top bit of the slot number in the parity tag, which is 0 with four slots at eight banks (Interface, Parity output)"
