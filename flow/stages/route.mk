@@ -1,5 +1,5 @@
 # global routing
-# the clock tree's upper nets on M6 and M7
+# clock nets on M4 to M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_setup.tcl
 
 # finishing
