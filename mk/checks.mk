@@ -67,6 +67,14 @@ clock-check-selftest:
 	grep "^  first " $(PHYSCHECKS_SELFTEST)/clock.log | grep -qF " at $$flop/CLK" && \
 		grep -q "^FAIL clock_skew" $(PHYSCHECKS_SELFTEST)/clock.log || { echo "early flop not caught"; exit 1; }
 	@echo "clock check caught the flop clocked ahead of the tree"
+	@awk '/^\*D_NET/ && !dropped {skip = 1; dropped = 1; print "dropped " $$2 > "/dev/stderr"} \
+		skip && /^\*END/ {skip = 0; next} !skip' $(CLOCK_PARASITICS) > $(PHYSCHECKS_SELFTEST)/unannotated.spef \
+		2> $(PHYSCHECKS_SELFTEST)/unannotated_net.txt
+	@$(call expect_fail,unannotated,$(CHECK_ENV) CLOCK_ODB=$(CLOCK_ODB) CLOCK_PARASITICS=$(PHYSCHECKS_SELFTEST)/unannotated.spef \
+		$(CHECK_OPENROAD) scripts/clock_check.tcl)
+	@grep -q "leaves 1 loaded drivers unannotated" $(PHYSCHECKS_SELFTEST)/unannotated.log || \
+		{ echo "net without parasitics not caught: $$(cat $(PHYSCHECKS_SELFTEST)/unannotated_net.txt)"; exit 1; }
+	@echo "clock check refused an extraction without the parasitics of $$(cut -d' ' -f2 $(PHYSCHECKS_SELFTEST)/unannotated_net.txt)"
 
 # utilization and SLVT share
 util-check:

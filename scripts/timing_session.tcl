@@ -63,10 +63,36 @@ switch $parasitics {
     read_spef $parasitics
     sta::set_path_divider /
     with_output_to_variable annotation {
-      report_parasitic_annotation
+      report_parasitic_annotation -report_unannotated
     }
-    if {![regexp {Found 0 unannotated drivers} $annotation] || ![regexp {Found 0 partially unannotated drivers} $annotation]} {
+    if {![regexp {Found 0 partially unannotated drivers} $annotation]} {
       error "$parasitics does not cover the design: [string trim $annotation]"
     }
+
+    # a driver without parasitics is accepted only where its net has no load,
+    # as at an unread input or a clock tree's dummy load
+    if {![regexp {Found (\d+) unannotated drivers\.(.*)Found \d+ partially} $annotation -> count listed]} {
+      error "unparsed annotation report of $parasitics: [string trim $annotation]"
+    }
+    if {[llength $listed] != $count} {
+      error "annotation report of $parasitics lists [llength $listed] of $count unannotated drivers"
+    }
+    set loaded {}
+    foreach name $listed {
+      if {[llength [get_ports -quiet $name]]} {
+        set net [get_nets -quiet $name]
+      } elseif {[llength [get_pins -quiet $name]]} {
+        set net [get_nets -quiet -of_objects [get_pins $name]]
+      } else {
+        error "unannotated driver $name is neither a port nor a pin"
+      }
+      if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+        lappend loaded $name
+      }
+    }
+    if {[llength $loaded]} {
+      error "$parasitics leaves [llength $loaded] loaded drivers unannotated, among them [lrange $loaded 0 4]"
+    }
+    puts "unannotated drivers, none with a load: $count"
   }
 }
