@@ -65,6 +65,11 @@ foreach entry $::memory_clock_pins {
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
+source [file join [file dirname [info script]] balance_clocks.tcl]
+
+# the APB port budgets follow their tree's new mean arrival
+read_sdc $::env(FLOW_SDC_FILE)
+estimate_parasitics -placement
 report_clock_min_period
 write_db $::env(RESULTS_DIR)/4_1_cts_pre_repair.odb
 

@@ -40,7 +40,7 @@ FLOW_FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth flow/stages/floorplan.mk flow/floor
 	flow/scan_replace.tcl flow/pdn.tcl $(wildcard tech/margins.csv)
 FLOW_GLOBAL_PLACE_INPUTS = $(FLOW_STAMPS)/floorplan flow/stages/place.mk flow/pins.tcl flow/scan_stitch.tcl flow/connect_supply.tcl
 FLOW_PLACE_INPUTS = $(FLOW_STAMPS)/global_place flow/report_place.tcl
-FLOW_CTS_INPUTS = $(FLOW_STAMPS)/place flow/stages/cts.mk tech/margins.csv flow/cts_setup.tcl flow/post_cts.tcl \
+FLOW_CTS_INPUTS = $(FLOW_STAMPS)/place flow/stages/cts.mk tech/margins.csv flow/cts_setup.tcl flow/post_cts.tcl flow/balance_clocks.tcl \
 	flow/shift_hold.tcl $(SHIFT_SDC_FILE)
 FLOW_GLOBAL_ROUTE_INPUTS = $(FLOW_STAMPS)/cts flow/stages/route.mk flow/global_route_setup.tcl
 FLOW_ROUTE_INPUTS = $(FLOW_STAMPS)/global_route flow/pre_detail_route.tcl flow/post_detail_route.tcl
@@ -94,7 +94,7 @@ FLOW_ROUTE_COMMAND = $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" NUM_CORES=14 do-5
 
 FLOW_FINAL_COMMAND = $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
-.PHONY: synth floorplan global-place place cts global-route route final final-picture handoff ci-place placed-odb flow-rtl-list
+.PHONY: synth floorplan global-place place cts global-route route eco final final-picture handoff ci-place placed-odb flow-rtl-list
 
 flow-rtl-list:
 	@test -s $(RTL_FILE_LIST) || { echo "missing RTL file list $(RTL_FILE_LIST)"; exit 1; }
@@ -122,6 +122,12 @@ route: global-route
 
 final: route
 	@$(call flow_stage,final,$(FLOW_FINAL_INPUTS),$(FLOW_RESULTS)/6_final.gds,$(FLOW_FINAL_COMMAND))
+
+# hold repair on the routed block in the functional mode, written beside the
+# routed database; not yet part of the chain to GDS
+eco: route
+	@$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" NUM_CORES=14 HOLD_SLACK_MARGIN=5 ECO_SDC_FILE=$(FUNC_SDC_FILE) \
+		ECO_INPUT=5_route.odb ECO_OUTPUT=5_4_eco.odb run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 # picture of the routed block for the record
 final-picture: final
