@@ -163,3 +163,168 @@ the SS corner unless stated, with d the delay of a lane's gate.
      - They replace 60 gates and their buffer subtrees, a net change below 1%
        of the cells. The slew on the lane nets is judged by sign-off.
      - sign-off electrical check
+
+A second review of the plan, made by reading the plan and the requirements
+only, raised four cases. Each was turned into a directed test in the bench and
+run on the RTL of 25cce7c. Two of them held, one in part, and are entered
+here. The other two (a CLOSE overtaken by back-to-back pages, and a
+relocation whose destination slot is not OPEN) were already handled by the
+per-page slot check of the Interface, and their tests pass (``commands`` and
+``patch`` runs).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 10 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - S2
+     - ``rst_n`` alone is pulsed while a host page for slot 1 is at beat 100.
+       The source was not reset, and resumes at beat 100 after the slot has
+       been reopened. Beats 100 to 511 form a page of their own, are XORed
+       in, and count as a die-page. The OPEN-in-mid-page half of the case did
+       not hold, since the slot check is made once per page.
+     - serious
+     - After ``rst_n`` a first beat at an offset other than 0 starts a
+       discard up to its ``tlast`` beat, counted in ``DISCARDED_BEATS``
+       (Interface, Beat tags). Reviewed below as the second change.
+     - bench runs ``reset_clk`` (tails on both ports) and ``errors`` (OPEN
+       in mid-page)
+   * - S3
+     - A 5 ns pulse on ``rst_n`` during an APB access. The hang that the case
+       predicted did not occur, since the ``clk`` domain reports ready 16
+       cycles after its reset ends. The test found instead that an access
+       whose request the ``clk`` domain had already taken completes normally,
+       where the Interface promised ``apb_pslverr``.
+     - minor
+     - The Interface now gives both outcomes, since an acknowledge that is
+       already in the APB side's synchronizer when ``rst_n`` falls cannot be
+       withdrawn.
+     - bench run ``reset_clk``, twelve accesses with pulses of 0.5 and 5 ns
+
+The second change makes a port discard, after ``rst_n``, a page that its
+source resumes in mid-page, and counts the discarded beats in
+``DISCARDED_BEATS`` (Interface, Beat tags). It was reviewed against the
+requirements and the changed Beat tags, Pages and slots, Resets and
+``ingress_port`` sections only, without the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 10 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - D1
+     - A source that was not reset sends its offsets as 256 to 511 and then
+       0 to 255. ``rst_n`` falls after offset 511, and the source resumes at
+       offset 0 once the slot has been reopened. The tail is taken as a new
+       page, XORed in and counted.
+     - serious
+     - Accepted as a rule on the source. Offset 0 is the only start mark that
+       the port can see, so a source whose pages carry offset 0 after their
+       first beat must restart its page after ``rst_n``. The Interface states
+       this.
+     - none, a rule on the source
+   * - D2
+     - A source that was not reset stops between pages. After ``rst_n`` it
+       sends a legal one-beat page at offset 5. The page is discarded, and no
+       register shows it, so the host waits for a CLOSED event that never
+       comes.
+     - serious
+     - Discarded beats are counted in the new register ``DISCARDED_BEATS``,
+       and a source reset with the engine must begin its first page at
+       offset 0.
+     - bench run ``reset_clk``, reference model test
+       ``test_tail_after_reset_is_discarded``
+   * - D3
+     - The ``ingress_port`` table did not say that the first tail beat is
+       itself discarded, nor what a first beat that is also ``tlast`` does
+       to the skip flag. Built from it, either could hang the grant or lose
+       the next page.
+     - minor
+     - The table now gives the discard and skip equations and their reset
+       values.
+     - bench run ``reset_clk`` for tails of many beats. No test yet sends a
+       first beat that is also ``tlast``
+   * - D4
+     - The Resets section pointed at the wrong section and left out the
+       condition on the first beat's offset.
+     - minor
+     - Corrected.
+     - none, a text change
+   * - D5
+     - What the host sees while a port discards (``tready``, ``STATUS[7]``,
+       the other port's grant) was not stated.
+     - minor
+     - Discarded beats are accepted at one beat per cycle without the grant,
+       and ``STATUS[7]`` stays 0. The Interface states both.
+     - bench run ``reset_clk``
+
+The review worked these cases through and found that they hold: a reset
+between pages, a reset in mid-page with rising offsets, a reset with the
+``tlast`` beat presented but not taken, beats lost inside the port at reset,
+a second ``rst_n`` during memory clearing, a source reset with the engine,
+the arbiter while one or both ports discard, a reset while an applied page
+had stopped in mid-page, tag errors and patches on the first page after
+reset, the rate goals, and the counters after ``apb_presetn`` alone.
+
+The third change lets the tree builder build a subtree under each lane's
+clock gate, delays the ``apb_pclk`` tree at its root to the mean arrival of
+the ``clk`` tree, and routes clock nets on M4 to M7 (Clock tree as built). It
+was reviewed against the requirements and the changed Clocking sections only,
+with figures from small OpenSTA netlists on the kit's Liberty, not from the
+design's database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 10 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - C1
+     - In shift one tester clock drives both pins. A buffer chain aligned
+       with the ``clk`` tree at SS scales by 0.56 from SS to FF and the
+       ``clk`` tree by 0.60, so at FF the APB clock is 20 ps early. The
+       request into its ``clk`` synchronizer then misses hold by 32 ps at FF.
+     - serious
+     - The flow repairs hold in the shift mode in a session after the tree
+       (``flow/shift_hold.tcl``), which the reviewed text did not state. The
+       specification now says both.
+     - sign-off slack check, shift hold at FF
+   * - C2
+     - Two buffer levels under a gate add 14 to 26 ps at SS against a gate
+       driving a compact lane, so even the designed trunk (340 ps estimated)
+       exceeds the 350 ps insertion limit at the far sinks.
+     - serious
+     - Open. Splitting a spread lane between two gates by location, or SLVT
+       on the trunk, are the suggested fixes. The estimate is to be derived
+       again with the gate and its subtree.
+     - own clock check, pending row ``clock_tree``
+   * - C3
+     - Joined to a gate's input net, an SRAM is clocked a gate and its
+       subtree early, 63 to 85 ps at SS, against the planned 10 to 20 ps.
+     - minor
+     - Open, as L5.
+     - own clock check (memory offsets)
+   * - C4
+     - The Units and Clocking sections still said that a gate sits at a leaf
+       and that its enable loses only the gate's delay.
+     - minor
+     - Corrected.
+     - none, a text change
+
+The review found that these cases hold: the ``gc_`` enable setup at SS
+(about 300 ps left for one gate and a fan-out to 20 gates), internal enables,
+port registers within 47 ps of the mean at every corner while they are within
+35 ps at SS, SRAM input setup and hold, the SRAM read data, the lockup
+latches, the reset synchronizers in shift, the APB port budgets, the
+functional crossings, and clock slew at TT with one or two buffer levels.

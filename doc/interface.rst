@@ -522,7 +522,7 @@ at the increment alone (the clear comes first). A counter counts the
 beat or page at its dispatch, and ``DISCARDED_BEATS`` counts a beat when it
 leaves the port's buffer, by two when both ports discard one on the same edge.
 
-An APB access completes a few ``apb_pclk`` cycles after its setup phase,
+An APB access completes at most 8 ``apb_pclk`` cycles after its setup phase,
 with ``apb_pready`` high for one cycle. Register contents are sampled in the
 ``clk`` domain at one instant, so a read sees a consistent register value.
 
@@ -536,9 +536,13 @@ cycles after the second ``clk`` edge at which it is high, ``host_tready``,
 for a clock edge. After it every slot is FREE with every word zero, the FIFO
 is empty, no response or event is pending, every counter is zero and
 ``STATUS.ready`` is 1. A parity page that was being sent is lost. APB
-accesses that start while the ``clk`` domain is in reset, and one that is in
-progress when ``rst_n`` falls, complete with ``apb_pslverr`` high (reads
-return 0) and change nothing. The APB side sees the ``clk`` domain leave
+accesses that start while the ``clk`` domain is in reset complete with
+``apb_pslverr`` high (reads return 0) and change nothing. An access that is in
+progress when ``rst_n`` falls completes in one of two ways, depending on how
+far its request had crossed into the ``clk`` domain: with ``apb_pslverr`` high
+and no change if the ``clk`` domain had not yet taken it, or normally, with
+the register contents from before the reset, if it had. A write taken then is
+cleared by the reset with the rest of the ``clk`` domain. The APB side sees the ``clk`` domain leave
 reset at most 20 ``clk`` cycles plus 3 ``apb_pclk`` cycles after ``rst_n``
 rises, so an access that starts in the first ``apb_pclk`` cycle after the rise
 also completes with ``apb_pslverr``. An access that starts later completes
@@ -575,6 +579,10 @@ Meeting requests
      - the port that holds the grant goes on. The other waits for the page end
    * - a command on a held slot
      - see `Commands`_ (CLOSE and RELEASE are pending until the hold ends)
+   * - a command and the first beat of a page for its slot, on one edge
+     - the command acts first. A page's slot check sees every command accepted up to the edge that takes its first beat, or, for a page that waited for the grant, up to the edge after the last beat of the page before it
+   * - a discarded beat and the other port's page
+     - the discarded beat is accepted and dropped without the grant, and the page goes on
    * - a CLOSE and the page end that reaches the count, on one edge
      - the page end wins. CLOSE is refused if it is accepted after the slot has closed, else it is pending and then dropped. One CLOSED event
    * - a response and an event on one edge

@@ -121,11 +121,12 @@ instantiated only through the wrappers below.
 Wide data registers have no reset and are built from ``gated_register``, which
 clocks each lane of 32 bits through its own ``clock_gate`` enabled by the
 register's valid bit, in place of an enable multiplexer. A gate then drives
-about 32 flops, so it sits at a leaf of the clock tree and its enable loses only
-the gate's delay. With one gate for 256 flops, the first clock tree put two
+about 32 flops. With one gate for 256 flops, the first clock tree put two
 levels of buffers below each gate, and the enables from the ingress pins missed
-setup by up to 275 ps. Control flops use the ungated clock and reset
-synchronously.
+setup by up to 275 ps. With 32 flops a gate still needs one or two buffer
+levels below it to keep the clock slew within its limit, so its enable loses
+the gate's delay, its subtree and the gate's enable setup (Clock tree as
+built). Control flops use the ungated clock and reset synchronously.
 
 ingress_port
 ~~~~~~~~~~~~
@@ -892,7 +893,8 @@ The ``clk`` tree is rooted at the pin in the south-west corner. The west strip
 has a separate branch from the root. A designed trunk on M6 and M7, with a
 non-default rule of double width and spacing, runs from the root towards the
 centroid of the bank array and FIFO row sinks, with no detour through the
-array centre. Clock gates sit at the leaves.
+array centre. Clock gates sit near the leaves, with one or two buffer levels
+below each (Clock tree as built).
 
 The farthest sinks, in the north-east of the FIFO row, are about 490 um of
 trunk from the root. With LVT clock buffers this is estimated at about 340 ps
@@ -931,25 +933,39 @@ south-west corner.
 Clock tree as built
 ~~~~~~~~~~~~~~~~~~~
 
-The flow builds the tree with the tree builder of OpenROAD, on the ``clk`` and
-``apb_pclk`` roots only (``flow/stages/cts.mk``). LVT ``BUFx12`` buffers are
-used with a ``BUFx24`` root, clock wires are estimated on M5, and the nets
-above the leaves carry double spacing down to half the tree's depth. The global
-router keeps those upper nets on M6 and M7 (``flow/global_route_setup.tcl``).
+The flow builds the tree with the tree builder of OpenROAD
+(``flow/stages/cts.mk``). LVT ``BUFx12`` buffers are used with a ``BUFx24``
+root, clock wires are estimated on M5, and the nets above the leaves carry
+double spacing down to half the tree's depth. The global router keeps the
+clock nets on M4 to M7 (``flow/global_route_setup.tcl``).
 
 Every wide register is a ``gated_register``, with one clock gate for each lane
-of 32 flops. The gates are sized to ``ICGx4`` before the tree and drive their
-lanes without buffers, so a gate is a leaf of the tree. The SRAM clock pins are
+of 32 flops. The gates are sized to ``ICGx4`` before the tree. The tree
+builder puts the gates on a tree of their own, balanced against the clusters
+of free flops, and builds one or two levels of buffers under each gate, so
+that the lane's clock slew stays within its limit. The SRAM clock pins are
 taken off the tree before it is built and joined afterwards to the clock input
-net of the nearest clock gate (``flow/post_cts.tcl``). An SRAM then sees the
-clock one gate delay before the gated flops that write it, which is its early
-offset.
+net of the nearest clock gate on ``clk`` (``flow/post_cts.tcl``). An SRAM then
+sees the clock a gate and its subtree before the gated flops that write it,
+which is its early offset.
+
+The ``apb_pclk`` tree is small and would clock the APB registers some 220 ps
+before the ``clk`` registers. In shift both pins take one tester clock, and
+that offset would need hold delay on paths into the ``clk`` registers that
+also carry functional paths. After the tree, buffers at the ``apb_pclk`` root
+delay it to the mean arrival of the ``clk`` registers within 15 ps at the SS
+corner (``flow/balance_clocks.tcl``). The buffer chain and the ``clk`` tree
+scale differently between the corners, so at FF the APB tree is some 20 ps
+early again. A session after the tree repairs hold in the shift mode for what
+remains (``flow/shift_hold.tcl``). The functional mode times ``apb_pclk``
+apart from ``clk`` and counts its port budgets from its own mean arrival, so
+the delay costs it nothing.
 
 This is not yet the planned tree. The tree builder places its root buffer at
 the centroid of the sinks, so about 180 ps of insertion lies between the pin
-and the root, and it does not balance the gated lanes against the ungated
-flops. The designed trunk from the pin has not been built, and the insertion
-and skew limits are not met (run records, Clock tree with leaf gates).
+and the root, and the gates add their own delay and subtree to the gated
+lanes. The designed trunk from the pin has not been built, and the insertion
+and skew limits are not met (run records, Clock tree through the gates).
 
 Power grid
 ----------

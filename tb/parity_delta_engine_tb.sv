@@ -48,6 +48,8 @@ module parity_delta_engine_tb;
   localparam int COUNTER_CMD_REFUSED = 3;
   localparam int COUNTER_HOST_PAGES = 4;
   localparam int COUNTER_GC_PAGES = 5;
+  localparam int COUNTER_DISCARDED = 6;
+  localparam int NUM_COUNTERS = 7;
 
   localparam int TAG_SLOT = 1;
   localparam int TAG_REMOVE = 2;
@@ -68,6 +70,9 @@ module parity_delta_engine_tb;
     int gap_max;
     bit undecided;
     bit full_rate;
+    int stop_at = -1;
+    longint first_cycle = -1;
+    longint last_cycle = -1;
 
     function int beats();
       return offsets.size();
@@ -204,6 +209,7 @@ module parity_delta_engine_tb;
   bit port_pause[2] = '{0, 0};
   bit port_accepted[2] = '{0, 0};
   bit port_auto[2] = '{0, 0};
+  bit port_fresh[2] = '{1, 1};
   bit drop_traffic_request = 1'b0;
   int claim[NUM_SLOTS];
   int blocked[NUM_SLOTS];
@@ -239,6 +245,12 @@ module parity_delta_engine_tb;
   bit cmd_lost = 1'b0;
   bit drop_command_request = 1'b0;
 
+  // a command held back until a given beat of a given page is presented, and then for a number of cycles
+  bit cmd_trigger_armed = 1'b0;
+  page_desc cmd_trigger_page = null;
+  int cmd_trigger_beat = 0;
+  int cmd_trigger_delay = 0;
+
   // slot model
   int slot_state[NUM_SLOTS];
   bit close_pending[NUM_SLOTS];
@@ -255,10 +267,15 @@ module parity_delta_engine_tb;
   bit frozen_this_epoch[NUM_SLOTS];
   bit output_expected[NUM_SLOTS];
   logic [63:0] expected_events[NUM_SLOTS][$];
-  int counter_model[6];
+  int counter_model[NUM_COUNTERS];
   int release_over_count = 0;
 
   // ingress framing, one entry per port
+  bit port_resync[2];
+  bit port_discarding[2];
+  longint discarded_beats[2] = '{0, 0};
+  longint discard_first_cycle[2];
+  longint discard_last_cycle[2];
   bit in_page[2];
   logic [23:0] page_tag[2];
   int page_slot[2];
@@ -270,6 +287,14 @@ module parity_delta_engine_tb;
   bit page_patch_applied[2];
   int page_beats_seen[2];
   bit page_undecided[2];
+
+  // a page that starts while the other port holds the grant is checked once that page has ended
+  bit page_waits[2];
+  bit page_deferred[2];
+  int deferred_offset[2][$];
+  logic [255:0] deferred_data[2][$];
+  bit deferred_tag_error[2][$];
+  bit deferred_last[2][$];
   page_record unsure_host[$];
   page_record unsure_gc[$];
   longint port_busy_cycle[2];
@@ -296,6 +321,10 @@ module parity_delta_engine_tb;
   int full_rate_beats = 0;
   longint full_rate_first_cycle = 0;
   int full_rate_pages = 0;
+
+  // host stalls while a drain runs, on beats whose page offsets have risen by one for NUM_BANKS beats
+  bit stall_watch = 1'b0;
+  int steady_stalls = 0;
 
   // rate windows, in clk cycles and beats
   int window_first_page = -1;
@@ -335,7 +364,13 @@ module parity_delta_engine_tb;
   longint apb_setup_cycle = 0;
   bit apb_setup_in_reset = 1'b0;
   longint apb_done_cycle = 0;
+  longint pclk_edges = 0;
+  longint apb_setup_edge = 0;
+  longint apb_done_edge = 0;
   int apb_timeout_cycles = 60;
+
+  // apb_pclk cycles from the setup edge to the completion of an access cut by rst_n
+  localparam int APB_RESET_BOUND = 8;
 
   // random mix
   bit mix_stop = 1'b0;
@@ -475,9 +510,13 @@ module parity_delta_engine_tb;
         if (port_page[p] != null) begin
           port_beat[p] = 0;
           port_gap[p] = next_gap(port_page[p], 0);
+
+          // a source reset with the engine begins its first page at offset 0
+          if (port_fresh[p]) port_page[p].offsets[0] = 0;
+          port_fresh[p] = 1'b0;
         end
       end
-      if (port_page[p] != null && !(port_pause[p] && port_beat[p] > 0)) begin
+      if (port_page[p] != null && !(port_pause[p] && port_beat[p] > 0) && port_beat[p] != port_page[p].stop_at) begin
         if (port_gap[p] > 0) port_gap[p]--;
         else begin
           present_beat(p);
@@ -516,10 +555,13 @@ module parity_delta_engine_tb;
         port_presenting[p] = 1'b0;
         port_accepted[p] = 1'b0;
         port_pause[p] = 1'b0;
+        port_fresh[p] = 1'b1;
       end
     end
     if (drop_command_request) begin
       drop_command_request = 1'b0;
+      cmd_trigger_armed = 1'b0;
+      cmd_trigger_delay = 0;
       cmd_valid = 1'b0;
       cmd_request = 1'b0;
       cmd_accepted_flag = 1'b0;
@@ -530,7 +572,11 @@ module parity_delta_engine_tb;
       cmd_accepted_flag = 1'b0;
       cmd_valid = 1'b0;
     end
-    if (!cmd_valid && cmd_request) begin
+    if (cmd_trigger_armed) begin
+      for (int p = 0; p < 2; p++)
+        if (port_page[p] == cmd_trigger_page && port_beat[p] == cmd_trigger_beat && port_presenting[p]) cmd_trigger_armed = 1'b0;
+    end else if (cmd_trigger_delay > 0) cmd_trigger_delay--;
+    if (!cmd_valid && cmd_request && !cmd_trigger_armed && cmd_trigger_delay == 0) begin
       cmd_request = 1'b0;
       cmd_valid = 1'b1;
       cmd_data = cmd_request_word;
@@ -630,12 +676,19 @@ module parity_delta_engine_tb;
       claim[s] = -1;
       workload_quota[s] = 0;
     end
-    for (int i = 0; i < 6; i++) counter_model[i] = 0;
+    for (int i = 0; i < NUM_COUNTERS; i++) counter_model[i] = 0;
     undecided_active = 1'b0;
     full_rate_active = 1'b0;
     for (int p = 0; p < 2; p++) begin
+      port_resync[p] = 1'b1;
+      port_discarding[p] = 1'b0;
       in_page[p] = 1'b0;
       page_undecided[p] = 1'b0;
+      page_deferred[p] = 1'b0;
+      deferred_offset[p].delete();
+      deferred_data[p].delete();
+      deferred_tag_error[p].delete();
+      deferred_last[p].delete();
       port_busy_cycle[p] = 0;
       port_tlast_cycle[p] = 0;
     end
@@ -924,6 +977,64 @@ module parity_delta_engine_tb;
     while (unsure_gc.size() > 0 && unsure_gc[0].sure && unsure_gc[0].complete) void'(unsure_gc.pop_front());
   endfunction
 
+  function automatic void slot_check(int p);
+    int s = page_slot[p];
+    int ps = page_patch_slot[p];
+    page_applied[p] = !page_undecided[p] && applicable(s);
+    page_patch_applied[p] = page_applied[p] && page_patch[p] && ps != s && applicable(ps) && slot_stripe[ps] == page_patch_stripe[p];
+    if (page_patch[p] && !page_patch_applied[p]) bump(COUNTER_PATCH_SKIPPED);
+    if (page_undecided[p]) begin
+      undecided_active = 1'b1;
+      undecided_complete = 1'b0;
+      undecided_port = p;
+      undecided_slot = s;
+      undecided_remove = page_remove[p];
+      undecided_beats = 0;
+      for (int i = 0; i < PAGE_BEATS; i++) undecided_mem[i] = '0;
+    end
+    if (page_applied[p]) hold_count[s]++;
+    if (page_patch_applied[p]) hold_count[ps]++;
+  endfunction
+
+  function automatic void apply_beat(int p, int offset, logic [255:0] data, bit tag_error, bit last);
+    int s = page_slot[p];
+    int ps = page_patch_slot[p];
+    if (tag_error) bump(COUNTER_ERR_TAG);
+    else if (page_undecided[p]) begin
+      undecided_mem[offset] ^= data;
+      undecided_beats++;
+    end else if (page_applied[p]) begin
+      model_mem[s][offset] ^= data;
+      if (page_patch_applied[p]) model_mem[ps][offset] ^= data;
+    end else bump(COUNTER_ERR_SLOT);
+    if (!last) return;
+
+    // page end
+    if (page_undecided[p]) undecided_complete = 1'b1;
+    page_undecided[p] = 1'b0;
+    bump(p == HOST ? COUNTER_HOST_PAGES : COUNTER_GC_PAGES);
+    if (page_applied[p]) begin
+      slot_received[s] = (slot_received[s] + (page_remove[p] ? 1023 : 1)) & 1023;
+      hold_count[s]--;
+    end
+    if (page_patch_applied[p]) begin
+      slot_received[ps] = (slot_received[ps] + 1023) & 1023;
+      hold_count[ps]--;
+    end
+    if (page_applied[p]) count_check(s);
+    if (page_patch_applied[p]) count_check(ps);
+    if (page_applied[p]) hold_end_check(s);
+    if (page_patch_applied[p]) hold_end_check(ps);
+  endfunction
+
+  function automatic void resolve_deferred(int p);
+    page_deferred[p] = 1'b0;
+    slot_check(p);
+    while (deferred_offset[p].size() > 0)
+      apply_beat(p, deferred_offset[p].pop_front(), deferred_data[p].pop_front(), deferred_tag_error[p].pop_front(),
+                 deferred_last[p].pop_front());
+  endfunction
+
   function automatic void accept_beat(int p, logic [255:0] data, logic [32:0] tag, bit last);
     int offset = tag[8:0];
     int s;
@@ -931,7 +1042,25 @@ module parity_delta_engine_tb;
     bit tag_error = 1'b0;
     beats_total++;
     port_beats_total[p]++;
+
+    // a page resumed after rst_n away from offset 0 is discarded up to its tlast
+    if (port_resync[p]) begin
+      port_resync[p] = 1'b0;
+      port_discarding[p] = offset != 0;
+      if (port_discarding[p]) discard_first_cycle[p] = cycle;
+    end
+    if (port_discarding[p]) begin
+      discarded_beats[p]++;
+      discard_last_cycle[p] = cycle;
+      bump(COUNTER_DISCARDED);
+      if (last) port_discarding[p] = 1'b0;
+      return;
+    end
+    if (port_page[p] != null && port_page[p].first_cycle < 0) port_page[p].first_cycle = cycle;
+    if (port_page[p] != null && last) port_page[p].last_cycle = cycle;
+
     if (!in_page[p]) begin
+      if (page_deferred[p]) resolve_deferred(p);
       in_page[p] = 1'b1;
       page_tag[p] = tag[32:9];
       page_slot[p] = tag[11:9];
@@ -943,26 +1072,14 @@ module parity_delta_engine_tb;
       s = page_slot[p];
       ps = page_patch_slot[p];
       page_undecided[p] = port_page[p] != null && port_page[p].undecided;
-      page_applied[p] = !page_undecided[p] && applicable(s);
-      page_patch_applied[p] = page_applied[p] && page_patch[p] && ps != s && applicable(ps) && slot_stripe[ps] == page_patch_stripe[p];
-      if (page_patch[p] && !page_patch_applied[p]) bump(COUNTER_PATCH_SKIPPED);
-      if (page_undecided[p]) begin
-        undecided_active = 1'b1;
-        undecided_complete = 1'b0;
-        undecided_port = p;
-        undecided_slot = s;
-        undecided_remove = page_remove[p];
-        undecided_beats = 0;
-        for (int i = 0; i < PAGE_BEATS; i++) undecided_mem[i] = '0;
-      end
+      page_deferred[p] = page_waits[p];
+      if (!page_deferred[p]) slot_check(p);
       if (port_page[p] != null && port_page[p].full_rate) begin
         full_rate_active = 1'b1;
         full_rate_port = p;
         full_rate_beats = 0;
         full_rate_first_cycle = cycle;
       end
-      if (page_applied[p]) hold_count[s]++;
-      if (page_patch_applied[p]) hold_count[ps]++;
       push_record(p, (1 << s) | (page_patch[p] ? (1 << ps) : 0));
       if (pages_started == window_first_page) begin
         window_start_cycle = cycle;
@@ -979,14 +1096,12 @@ module parity_delta_engine_tb;
     s = page_slot[p];
     ps = page_patch_slot[p];
     page_beats_seen[p]++;
-    if (tag_error) bump(COUNTER_ERR_TAG);
-    else if (page_undecided[p]) begin
-      undecided_mem[offset] ^= data;
-      undecided_beats++;
-    end else if (page_applied[p]) begin
-      model_mem[s][offset] ^= data;
-      if (page_patch_applied[p]) model_mem[ps][offset] ^= data;
-    end else bump(COUNTER_ERR_SLOT);
+    if (page_deferred[p]) begin
+      deferred_offset[p].push_back(offset);
+      deferred_data[p].push_back(data);
+      deferred_tag_error[p].push_back(tag_error);
+      deferred_last[p].push_back(last);
+    end else apply_beat(p, offset, data, tag_error, last);
     update_record(p, last);
     port_busy_cycle[p] = cycle;
     if (full_rate_active && p == full_rate_port) full_rate_beats++;
@@ -999,25 +1114,10 @@ module parity_delta_engine_tb;
     end
     if (last) begin
       in_page[p] = 1'b0;
-      if (page_undecided[p]) undecided_complete = 1'b1;
-      page_undecided[p] = 1'b0;
       pages_finished[p]++;
       port_tlast_cycle[p] = cycle;
-      bump(p == HOST ? COUNTER_HOST_PAGES : COUNTER_GC_PAGES);
       if (s < NUM_SLOTS && claim[s] == p) claim[s] = -1;
       if (page_patch[p] && ps < NUM_SLOTS && claim[ps] == p) claim[ps] = -1;
-      if (page_applied[p]) begin
-        slot_received[s] = (slot_received[s] + (page_remove[p] ? 1023 : 1)) & 1023;
-        hold_count[s]--;
-      end
-      if (page_patch_applied[p]) begin
-        slot_received[ps] = (slot_received[ps] + 1023) & 1023;
-        hold_count[ps]--;
-      end
-      if (page_applied[p]) count_check(s);
-      if (page_patch_applied[p]) count_check(ps);
-      if (page_applied[p]) hold_end_check(s);
-      if (page_patch_applied[p]) hold_end_check(ps);
     end
   endfunction
 
@@ -1030,6 +1130,13 @@ module parity_delta_engine_tb;
   function automatic bit no_output_expected();
     if (out_active) return 1'b0;
     for (int s = 0; s < NUM_SLOTS; s++) if (output_expected[s]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // a stall caused by an offset jump can reach tready a few beats later, so the beats just after a jump are left out
+  function automatic bit steady_beat(page_desc page, int index);
+    if (index < NUM_BANKS || index >= page.beats()) return 1'b0;
+    for (int i = index - NUM_BANKS + 1; i <= index; i++) if (page.offsets[i] != page.offsets[i - 1] + 1) return 1'b0;
     return 1'b1;
   endfunction
 
@@ -1080,7 +1187,20 @@ module parity_delta_engine_tb;
       if (cmd_rsp_valid && nothing_expected()) fail($sformatf("cmd_rsp_valid high with nothing to report (%h)", cmd_rsp_data));
       if (parity_tvalid && no_output_expected()) fail("parity_tvalid high with no slot closed");
 
+      page_waits[HOST] = in_page[GC];
+      page_waits[GC] = in_page[HOST];
       if (cmd_rsp_valid && cmd_rsp_ready) take_response(cmd_rsp_data);
+
+      // a command acts on the edge that accepts it, ahead of the slot check of a first beat taken on that edge
+      if (cmd_valid && cmd_ready) begin
+        if (first_fire_edge[2] == 0) first_fire_edge[2] = edges_high;
+        accept_command(cmd_data);
+        cmd_accepted_flag = 1'b1;
+      end
+
+      // a waiting page is dispatched after the other page's last beat, so it sees the commands of the edge after that beat
+      for (int p = 0; p < 2; p++) if (page_deferred[p] && !in_page[1 - p]) resolve_deferred(p);
+
       if (host_fire) begin
         if (first_fire_edge[0] == 0) first_fire_edge[0] = edges_high;
         accept_beat(HOST, host_tdata, {20'd0, host_tuser}, host_tlast);
@@ -1091,11 +1211,8 @@ module parity_delta_engine_tb;
         accept_beat(GC, gc_tdata, gc_tuser, gc_tlast);
         port_accepted[GC] = 1'b1;
       end
-      if (cmd_valid && cmd_ready) begin
-        if (first_fire_edge[2] == 0) first_fire_edge[2] = edges_high;
-        accept_command(cmd_data);
-        cmd_accepted_flag = 1'b1;
-      end
+      if (stall_watch && host_tvalid && !host_tready && port_page[HOST] != null && steady_beat(port_page[HOST], port_beat[HOST]))
+        steady_stalls++;
       if (parity_tvalid && parity_tready) take_parity(parity_tdata, parity_tuser, parity_tlast);
       for (int p = 0; p < 2; p++) if (in_page[p]) port_busy_cycle[p] = cycle;
       update_sure();
@@ -1123,6 +1240,7 @@ module parity_delta_engine_tb;
 
   // apb monitor
   always @(posedge apb_pclk) begin
+    pclk_edges++;
     if (!apb_presetn) apb_judge = 1'b1;
     if (apb_judge) begin
       if (!apb_presetn && apb_pready) fail("apb_pready high during apb_presetn");
@@ -1134,6 +1252,7 @@ module parity_delta_engine_tb;
         apb_rdata_seen = apb_prdata;
         apb_slverr_seen = apb_pslverr;
         apb_done_cycle = cycle;
+        apb_done_edge = pclk_edges;
       end
     end
   end
@@ -1152,6 +1271,7 @@ module parity_delta_engine_tb;
     apb_paddr = address;
     apb_pwdata = wdata;
     apb_setup_cycle = cycle;
+    apb_setup_edge = pclk_edges + 1;
     apb_setup_in_reset = !rst_n;
     @(negedge apb_pclk);
     apb_penable = 1'b1;
@@ -1217,7 +1337,7 @@ module parity_delta_engine_tb;
   endtask
 
   task automatic check_counters();
-    for (int i = 0; i < 6; i++) expect_register(REG_COUNTERS + 12'(4 * i), counter_model[i], 32'hFFFF_FFFF);
+    for (int i = 0; i < NUM_COUNTERS; i++) expect_register(REG_COUNTERS + 12'(4 * i), counter_model[i], 32'hFFFF_FFFF);
   endtask
 
   task automatic check_slot_registers(input int s, input int code, input bit held);
@@ -1250,7 +1370,7 @@ module parity_delta_engine_tb;
 
   function automatic bit page_idle_or_paused(int p, int s);
     if (port_page[p] == null || !(port_page[p].refs() & (1 << s))) return 1'b1;
-    return port_beat[p] > 0 && port_pause[p] && !port_presenting[p] && !port_accepted[p];
+    return port_beat[p] > 0 && (port_pause[p] || port_beat[p] == port_page[p].stop_at) && !port_presenting[p] && !port_accepted[p];
   endfunction
 
   // no page that names the slot may reach dispatch while its command is in flight
@@ -1381,7 +1501,7 @@ module parity_delta_engine_tb;
 
   task automatic wait_ports_idle(input int limit);
     int waited = 0;
-    while (!(port_idle(HOST) && port_idle(GC) && !in_page[HOST] && !in_page[GC])) begin
+    while (!(port_idle(HOST) && port_idle(GC) && !in_page[HOST] && !in_page[GC] && !page_deferred[HOST] && !page_deferred[GC])) begin
       @(negedge clk);
       waited++;
       if (waited == limit) begin

@@ -147,6 +147,89 @@
 
     settle_all_slots();
     check_counters();
+    relocation_to_closed_slot();
+    check_counters();
+  endtask
+
+  function automatic logic [31:0] count_word(int expected, int received);
+    return {6'd0, 10'(expected), 6'd0, 10'(received)};
+  endfunction
+
+  task automatic expect_relocation_counts(input int dropped_pages, input int skipped, input int slot_0_count);
+    expect_register(REG_COUNTERS + 12'(4 * COUNTER_ERR_SLOT), dropped_pages * PAGE_BEATS, 32'hFFFF_FFFF);
+    expect_register(REG_COUNTERS + 12'(4 * COUNTER_PATCH_SKIPPED), skipped, 32'hFFFF_FFFF);
+    expect_register(REG_SLOT_COUNT, count_word(512, slot_0_count), 32'hFFFF_FFFF);
+    check_slot_registers(0, STATE_OPEN, 1'b0);
+  endtask
+
+  // a relocated page whose destination slot is not OPEN is dropped whole, its patch with it; sent again to an OPEN
+  // slot, the same page is removed from the patch slot
+  task automatic relocation_to_closed_slot();
+    page_desc held;
+    page_desc relocated;
+    open_slot(0, 8'h2A, 100, 512);
+    open_slot(2, 8'h2C, 16'h0402, 512);
+    queue_page(HOST, new_page(0, PAGE_BEATS));
+    queue_page(HOST, random_offsets_page(0, 64));
+    wait_ports_idle(10000);
+    clear_counter(COUNTER_ERR_SLOT);
+    clear_counter(COUNTER_PATCH_SKIPPED);
+    full_rate_pages = 0;
+
+    // destination FREE, taken at one beat per cycle
+    queue_page(GC, full_rate_page(patch_page(1, 0, 100, PAGE_BEATS)));
+    wait_ports_idle(10000);
+    cycles(SETTLE);
+    expect_relocation_counts(1, 1, 2);
+    if (full_rate_pages != 1) fail("relocated page to a FREE slot was not timed");
+
+    // destination closed just before the page
+    open_slot(1, 8'h2B, 16'h0401, 512);
+    queue_page(HOST, random_offsets_page(1, 16));
+    wait_ports_idle(10000);
+    close_slot(1);
+    queue_page(GC, patch_page(1, 0, 100, PAGE_BEATS));
+    wait_ports_idle(10000);
+    cycles(SETTLE);
+    expect_relocation_counts(2, 2, 2);
+    wait_slot_state(1, STATE_DRAINED, 20000);
+    release_slot(1);
+
+    // destination with a CLOSE pending behind a host page that stops in mid-page
+    open_slot(1, 8'h2D, 16'h0403, 512);
+    held = new_page(1, 100);
+    held.stop_at = 50;
+    queue_page(HOST, held);
+    while (!(port_page[HOST] == held && port_beat[HOST] == 50 && !port_presenting[HOST] && !port_accepted[HOST])) @(negedge clk);
+    cycles(SETTLE);
+    close_slot(1);
+    check_slot_registers(1, STATE_OPEN, 1'b1);
+    relocated = patch_page(1, 0, 100, PAGE_BEATS);
+    queue_page(GC, relocated);
+    cycles(40);
+    held.stop_at = -1;
+    wait_ports_idle(10000);
+    cycles(SETTLE);
+    if (relocated.first_cycle < 0 || relocated.first_cycle > held.last_cycle)
+      fail("relocated page did not start while the host page held slot 1");
+    expect_relocation_counts(3, 3, 2);
+    wait_slot_state(1, STATE_DRAINED, 20000);
+    release_slot(1);
+
+    // the same page to slot 2, OPEN
+    queue_page(GC, patch_page(2, 0, 100, PAGE_BEATS));
+    wait_ports_idle(10000);
+    cycles(SETTLE);
+    expect_relocation_counts(3, 3, 1);
+    expect_register(REG_SLOT_COUNT + 12'(4 * 2), count_word(512, 1), 32'hFFFF_FFFF);
+    check_counters();
+
+    // slot 0's parity holds the host pages and the applied patch alone
+    close_slot(0);
+    close_slot(2);
+    wait_quiet(20000);
+    release_slot(0);
+    release_slot(2);
   endtask
 
   // same word at short distances
@@ -533,6 +616,107 @@
 
     responses_held_while_all_drain();
     check_counters();
+    commands_near_page_ends();
+    check_counters();
+  endtask
+
+  // slot 0 expects 64 pages and takes five full pages at full rate, on host alone or alternating with gc. A CLOSE or
+  // RELEASE of slot 0 is accepted on a chosen edge of page 3, or a few edges after it, so pages 4 and 5 are dropped
+  int stream_round = 0;
+
+  task automatic command_near_page_end(input int op, input int expected, input bit alternate, input int gap,
+                                       input int beat, input int delay, input bit patch_after);
+    page_desc pages[5];
+    longint accepted;
+    int mark = event_log.size();
+    int closed = 0;
+    int aborted = 0;
+    string name = op == OP_CLOSE ? "CLOSE" : "RELEASE";
+    string ports = alternate ? "alternating ports" : "host alone";
+    stream_round++;
+    open_slot(0, 8'hC4, 16'hC400 + stream_round, expected);
+    if (patch_after) open_slot(1, 8'hC5, 16'hC500 + stream_round, 64);
+    clear_counter(COUNTER_ERR_SLOT);
+    clear_counter(COUNTER_PATCH_SKIPPED);
+
+    for (int i = 0; i < 5; i++) pages[i] = new_page(0, PAGE_BEATS);
+    if (gap > 0) pages[3].gaps.push_back(gap);
+    if (alternate) begin
+      queue_page(HOST, pages[0]);
+      wait_port_beats(HOST, 4);
+      queue_page(GC, pages[1]);
+      queue_page(HOST, pages[2]);
+      queue_page(GC, pages[3]);
+      queue_page(HOST, pages[4]);
+    end else foreach (pages[i]) queue_page(HOST, pages[i]);
+
+    cmd_trigger_page = pages[2];
+    cmd_trigger_beat = beat;
+    cmd_trigger_delay = delay;
+    cmd_trigger_armed = 1'b1;
+    unguarded_command(command_word(op, 0, 0, 0, 0, command_id), 1 << STATE_OPEN);
+    command_id = (command_id + 7) & 16'hFFFF;
+    accepted = cmd_accept_cycle;
+
+    // a patching page whose first beat follows the command
+    if (patch_after) queue_page(GC, patch_page(1, 0, 16'hC400 + stream_round, PAGE_BEATS));
+
+    wait_ports_idle(20000);
+    wait_slot_state(0, op == OP_CLOSE ? STATE_DRAINED : STATE_FREE, 20000);
+    wait_quiet(20000);
+
+    // the command met the page edge it was meant for
+    if (beat == PAGE_BEATS - 1 && accepted != pages[2].last_cycle + delay)
+      fail($sformatf("%s accepted %0d edges after the last beat of page 3, meant for %0d", name, accepted - pages[2].last_cycle, delay));
+    if (beat < PAGE_BEATS - 1 && (accepted <= pages[2].first_cycle || accepted >= pages[2].last_cycle))
+      fail($sformatf("%s not accepted within page 3", name));
+    $display("%s of slot 0 (expected %0d, %s) at edge %0d after the last beat of page 3, page 4 starting at edge %0d",
+             name, expected, ports, accepted - pages[2].last_cycle,
+             pages[3].first_cycle - pages[2].last_cycle);
+
+    // pages 1 to 3 alone reach slot 0
+    for (int i = mark; i < event_log.size(); i++) begin
+      logic [63:0] word = event_log[i];
+      if (word[6:4] != 0) continue;
+      if (word[3:0] == KIND_CLOSED) begin
+        closed++;
+        if (!word[7] || word[41:32] != 3) fail($sformatf("CLOSED event %h of slot 0, expected cause command and 3 pages", word));
+      end
+      if (word[3:0] == KIND_ABORTED) begin
+        aborted++;
+        if (word[41:32] != 3) fail($sformatf("ABORTED event %h of slot 0, expected 3 pages", word));
+      end
+    end
+    if (op == OP_CLOSE && (closed != 1 || aborted != 0)) fail($sformatf("%0d CLOSED and %0d ABORTED events after a CLOSE", closed, aborted));
+    if (op == OP_RELEASE && (closed != 0 || aborted != 1)) fail($sformatf("%0d CLOSED and %0d ABORTED events after a RELEASE", closed, aborted));
+    expect_register(REG_COUNTERS + 12'(4 * COUNTER_ERR_SLOT), 2 * PAGE_BEATS, 32'hFFFF_FFFF);
+    expect_register(REG_COUNTERS + 12'(4 * COUNTER_PATCH_SKIPPED), patch_after, 32'hFFFF_FFFF);
+    check_counters();
+    if (slot_state[0] == STATE_DRAINED) release_slot(0);
+    settle_all_slots();
+  endtask
+
+  task automatic commands_near_page_ends();
+    // host alone: in mid-page with a patching page behind, on the last beat of page 3, on the edge after it, and on
+    // the first beat of page 4 after a gap of two cycles
+    command_near_page_end(OP_CLOSE, 64, 1'b0, 0, 256, 0, 1'b1);
+    command_near_page_end(OP_CLOSE, 64, 1'b0, 0, PAGE_BEATS - 1, 0, 1'b0);
+    command_near_page_end(OP_CLOSE, 64, 1'b0, 0, PAGE_BEATS - 1, 1, 1'b0);
+    command_near_page_end(OP_CLOSE, 64, 1'b0, 2, PAGE_BEATS - 1, 1, 1'b0);
+    command_near_page_end(OP_CLOSE, 64, 1'b0, 2, PAGE_BEATS - 1, 3, 1'b0);
+
+    // page 4 waits on gc while page 3 runs on host
+    command_near_page_end(OP_CLOSE, 64, 1'b1, 0, 256, 0, 1'b0);
+    command_near_page_end(OP_CLOSE, 64, 1'b1, 0, PAGE_BEATS - 1, 0, 1'b0);
+    command_near_page_end(OP_CLOSE, 64, 1'b1, 0, PAGE_BEATS - 1, 1, 1'b0);
+
+    command_near_page_end(OP_RELEASE, 64, 1'b0, 0, 256, 0, 1'b0);
+    command_near_page_end(OP_RELEASE, 64, 1'b0, 0, PAGE_BEATS - 1, 1, 1'b0);
+    command_near_page_end(OP_RELEASE, 64, 1'b1, 0, PAGE_BEATS - 1, 0, 1'b0);
+
+    // a pending RELEASE wins over the count that page 3 reaches
+    command_near_page_end(OP_RELEASE, 3, 1'b0, 0, 256, 0, 1'b0);
+    command_near_page_end(OP_RELEASE, 3, 1'b1, 0, 256, 0, 1'b0);
   endtask
 
   // RELEASE pending when the page end reaches the count, on the page slot and on the patch slot
@@ -803,7 +987,7 @@
     while (cmd_busy) @(negedge clk);
     cycles(2);
     queue_page(HOST, new_page(1, 1));
-    queue_page(GC, random_offsets_page(2, 1));
+    queue_page(GC, new_page(2, 1));
     fork
       open_slot(0, 8'hA0, 16'hC000, 1000);
     join_none
@@ -871,6 +1055,45 @@
       fail($sformatf("%0d parity pages after the memory clearing, expected %0d", pages_output - pages_before, NUM_SLOTS));
   endtask
 
+  // a clear of DISCARDED_BEATS while the host tail is discarded at one beat per cycle, so its edge also counts a beat.
+  // The edge is known only to lie within the access, and the beats counted after it must fit that span
+  task automatic clear_during_discard();
+    page_desc page = new_page(3, PAGE_BEATS);
+    longint before_access;
+    longint after_access;
+    longint tail;
+    logic [31:0] value;
+    bit slverr;
+    page.stop_at = 20;
+    queue_page(HOST, page);
+    while (!(port_page[HOST] == page && port_beat[HOST] == 20 && !port_presenting[HOST] && !port_accepted[HOST])) @(negedge clk);
+    cycles(SETTLE);
+    pulse_rst_n(6);
+    wait_ready();
+
+    page.stop_at = -1;
+    wait_port_beats(HOST, 100);
+    before_access = discarded_beats[HOST];
+    apb_write(REG_COUNTERS + 12'(4 * COUNTER_DISCARDED), 32'h0, slverr);
+    if (slverr) fail("DISCARDED_BEATS write completed with pslverr");
+    after_access = discarded_beats[HOST];
+    wait_ports_idle(10000);
+    cycles(SETTLE);
+    tail = discarded_beats[HOST];
+    if (port_discarding[HOST] || tail - before_access < 2 * SETTLE)
+      fail($sformatf("host tail ended %0d beats after the DISCARDED_BEATS write began", tail - before_access));
+
+    // beats still in the port buffer when the access began are counted after it
+    read_register(REG_COUNTERS + 12'(4 * COUNTER_DISCARDED), value);
+    if (value < tail - after_access || value > tail - before_access + SETTLE)
+      fail($sformatf("DISCARDED_BEATS reads %0d after a clear during the tail, expected %0d to %0d", value, tail - after_access,
+                     tail - before_access + SETTLE));
+    counter_model[COUNTER_DISCARDED] = value;
+    check_counters();
+    clear_counter(COUNTER_DISCARDED);
+    check_counters();
+  endtask
+
   task automatic test_reset_clk();
     reset_round(0.21, 0.62, 1'b0);
     reset_round(0.55, 0.15, 1'b0);
@@ -878,6 +1101,143 @@
     check_counters();
     reset_clears_memory();
     check_counters();
+    short_resets_during_access();
+    reset_in_mid_page();
+    check_counters();
+    clear_during_discard();
+  endtask
+
+  task automatic pulse_rst_n(input int low_cycles);
+    @(posedge clk);
+    #(clk_period_ns * 0.4) rst_n = 1'b0;
+    cycles(low_cycles);
+    @(posedge clk);
+    #(clk_period_ns * 0.3) rst_n = 1'b1;
+  endtask
+
+  // rst_n alone while the host source has stopped in mid-page and the gc source has two beats of its page taken.
+  // Neither source is reset, so both send the rest of their pages afterwards, and the ports discard those tails
+  task automatic reset_in_mid_page();
+    page_desc host_page = new_page(1, PAGE_BEATS);
+    page_desc gc_page = patch_page(2, 1, 16'hC301, PAGE_BEATS);
+    page_desc gc_next = new_page(2, 0);
+    longint host_discarded = discarded_beats[HOST];
+    longint gc_discarded = discarded_beats[GC];
+    open_slot(1, 8'hA8, 16'hC301, 1000);
+    open_slot(2, 8'hA9, 16'hC302, 1000);
+    host_page.stop_at = 100;
+    gc_page.stop_at = 2;
+    queue_page(HOST, host_page);
+    while (!(port_page[HOST] == host_page && port_beat[HOST] == 100 && !port_presenting[HOST] && !port_accepted[HOST])) @(negedge clk);
+    queue_page(GC, gc_page);
+    while (!(port_page[GC] == gc_page && port_beat[GC] == 2 && !port_presenting[GC] && !port_accepted[GC])) @(negedge clk);
+    cycles(SETTLE);
+
+    pulse_rst_n(6);
+    wait_ready();
+    open_slot(1, 8'hAA, 16'hC303, 1);
+    open_slot(2, 8'hAB, 16'hC304, 1);
+
+    // both tails at once, each at one beat per cycle without the grant, and STATUS[7] low meanwhile
+    host_page.stop_at = -1;
+    gc_page.stop_at = -1;
+    wait_port_beats(HOST, 100);
+    status_expect(32'h0000_0001, 32'h0000_0081);
+
+    // the beat after the gc tail starts a page, whatever its offset
+    gc_next.offsets = {5, 6};
+    for (int i = 0; i < 40; i++) gc_next.offsets.push_back(i);
+    queue_page(GC, gc_next);
+    wait_ports_idle(10000);
+    cycles(SETTLE);
+    if (discarded_beats[HOST] - host_discarded != PAGE_BEATS - 100 || discarded_beats[GC] - gc_discarded != PAGE_BEATS - 2)
+      fail($sformatf("%0d host and %0d gc beats discarded after rst_n, expected %0d and %0d", discarded_beats[HOST] - host_discarded,
+                     discarded_beats[GC] - gc_discarded, PAGE_BEATS - 100, PAGE_BEATS - 2));
+    for (int p = 0; p < 2; p++)
+      if (discard_last_cycle[p] - discard_first_cycle[p] + 1 != PAGE_BEATS - (p == HOST ? 100 : 2))
+        fail($sformatf("port %0d took %0d cycles to discard its tail", p, discard_last_cycle[p] - discard_first_cycle[p] + 1));
+    if (discard_first_cycle[HOST] != discard_first_cycle[GC])
+      fail("host and gc tails did not start on the same edge");
+    expect_register(REG_COUNTERS + 12'(4 * COUNTER_DISCARDED), 2 * PAGE_BEATS - 102, 32'hFFFF_FFFF);
+    clear_counter(COUNTER_DISCARDED);
+    expect_register(REG_COUNTERS + 12'(4 * COUNTER_DISCARDED), 0, 32'hFFFF_FFFF);
+    check_slot_registers(1, STATE_OPEN, 1'b0);
+    check_counters();
+
+    // the next host page closes slot 1 on its count
+    queue_page(HOST, new_page(1, PAGE_BEATS));
+    wait_ports_idle(10000);
+    wait_quiet(20000);
+    expect_register(REG_COUNTERS + 12'(4 * COUNTER_HOST_PAGES), 1, 32'hFFFF_FFFF);
+    expect_register(REG_COUNTERS + 12'(4 * COUNTER_GC_PAGES), 1, 32'hFFFF_FFFF);
+    expect_register(REG_COUNTERS + 12'(4 * COUNTER_ERR_SLOT), 0, 32'hFFFF_FFFF);
+    check_counters();
+    release_slot(1);
+    release_slot(2);
+  endtask
+
+  // rst_n pulses of 5 ns, and of less than a clk period between apb_pclk edges, while an APB access waits on the clk
+  // domain. The access ends within a few apb_pclk cycles, with pslverr if the clk domain had not taken its request, or
+  // normally with the value from before the reset if it had, and the next one completes normally
+  task automatic short_reset_during_access(input bit write, input int access_edge, input real start_ns, input real width_ns);
+    logic [31:0] data;
+    bit slverr;
+    real rise_ns;
+    int saved_timeout = apb_timeout_cycles;
+    string kind = write ? "write" : "read";
+    apb_timeout_cycles = 12;
+    while (apb_busy) @(negedge apb_pclk);
+    wait_ready();
+    @(negedge apb_pclk);
+    reset_apb_done = 1'b0;
+    fork
+      begin
+        apb_access(write, write ? REG_COUNTERS : REG_ID, 32'h0, reset_apb_data, reset_apb_slverr, reset_apb_completed);
+        reset_apb_done = 1'b1;
+      end
+    join_none
+
+    // setup edge 15 ns from here, access edges every 10 ns after it
+    #(15.0 + 10.0 * access_edge + start_ns) rst_n = 1'b0;
+    #(width_ns) rst_n = 1'b1;
+    rise_ns = $realtime;
+    while (!reset_apb_done) @(negedge apb_pclk);
+    if (!reset_apb_completed) fail($sformatf("%s under a %.1f ns rst_n pulse did not complete", kind, width_ns));
+    else begin
+      if (reset_apb_slverr ? (!write && reset_apb_data != 0) : (!write && reset_apb_data !== ID_VALUE))
+        fail($sformatf("%s under a %.1f ns rst_n pulse completed with pslverr %b, data %h", kind, width_ns,
+                       reset_apb_slverr, reset_apb_data));
+      if (apb_done_edge - apb_setup_edge > APB_RESET_BOUND)
+        fail($sformatf("%s under a %.1f ns rst_n pulse took %0d apb_pclk cycles", kind, width_ns, apb_done_edge - apb_setup_edge));
+      $display("%s under a %.1f ns rst_n pulse at %.1f ns after access edge %0d: pslverr %b after %0d apb_pclk cycles",
+               kind, width_ns, start_ns, access_edge, reset_apb_slverr, apb_done_edge - apb_setup_edge);
+    end
+
+    // an access that starts 20 clk cycles and 3 apb_pclk cycles after the rise completes normally
+    while ($realtime < rise_ns + 20 * clk_period_ns + 30.0) @(negedge apb_pclk);
+    apb_read(REG_ID, data, slverr);
+    if (slverr || data !== ID_VALUE) fail($sformatf("first read after a short rst_n pulse gave %h, pslverr %b", data, slverr));
+    apb_timeout_cycles = saved_timeout;
+
+    // counts made after the reset stay, so the write was not applied late
+    wait_ready();
+    queue_page(HOST, new_page(3, 8));
+    wait_ports_idle(10000);
+    cycles(300);
+    check_counters();
+  endtask
+
+  task automatic short_resets_during_access();
+    for (int write = 1; write >= 0; write--) begin
+      short_reset_during_access(write, 1, 1.0, 5.0);
+      short_reset_during_access(write, 1, 1.0, 0.5);
+      short_reset_during_access(write, 1, 2.0, 0.5);
+      short_reset_during_access(write, 1, 3.0, 0.5);
+
+      // later in the access, while the acknowledge crosses back
+      short_reset_during_access(write, 2, 1.0, 5.0);
+      short_reset_during_access(write, 3, 1.0, 5.0);
+    end
   endtask
 
   task automatic test_reset_apb();
@@ -951,6 +1311,7 @@
   // drains beside a full-rate host stream, at every phase of the stream against the banks
   task automatic drain_beside_stream();
     int worst = 0;
+    int worst_steady = 0;
     open_slot(0, 8'hF0, 16'hE200, 1000);
     for (int phase = 0; phase < NUM_BANKS; phase++) begin
       int s = 1 + phase % (NUM_SLOTS - 1);
@@ -965,11 +1326,14 @@
       queue_page(HOST, new_page(0, PAGE_BEATS));
       queue_page(HOST, new_page(0, PAGE_BEATS));
       wait_port_beats(HOST, 40 + 3 * phase);
+      steady_stalls = 0;
+      stall_watch = 1'b1;
       close_slot(s);
       close_cycle = cmd_accept_cycle;
       close_beats = cmd_accept_host_beats;
       close_pages = pages_finished[HOST];
       wait_slot_state(s, STATE_DRAINED, 20000);
+      stall_watch = 1'b0;
 
       // the drain issues its 512 reads inside the window, so it cannot have waited more than the rest of the
       // window, and only a wait of 16 cycles lets it take a cycle from the stream; one cycle may also go
@@ -980,11 +1344,18 @@
       if (lost > worst) worst = int'(lost);
       if (lost > (window - PAGE_BEATS) / 16)
         fail($sformatf("host stream lost %0d cycles in %0d while slot %0d drained", lost, window, s));
+
+      // beats away from a page start may lose a cycle only to a drain that has waited 16 cycles
+      if (steady_stalls > worst_steady) worst_steady = steady_stalls;
+      if (steady_stalls > (window - PAGE_BEATS) / 16)
+        fail($sformatf("host stream stalled %0d cycles on beats with rising offsets while slot %0d drained, %0d allowed in %0d cycles",
+                       steady_stalls, s, (window - PAGE_BEATS) / 16, window));
       wait_ports_idle(10000);
       wait_quiet(20000);
       release_slot(s);
     end
-    $display("drain beside a full-rate stream: at most %0d cycles lost in %0d phases", worst, NUM_BANKS);
+    $display("drain beside a full-rate stream: at most %0d cycles lost and %0d stalls on rising offsets in %0d phases",
+             worst, worst_steady, NUM_BANKS);
   endtask
 
   // output backpressure
@@ -1110,6 +1481,8 @@
     release_slot(0);
     check_counters();
 
+    open_in_mid_page();
+
     // refused commands
     expect_command(OP_CLOSE, 2, 0, 0, 0, KIND_REFUSED, STATE_FREE);
     expect_command(9, 1, 0, 0, 0, KIND_REFUSED, STATE_FREE);
@@ -1118,7 +1491,7 @@
     check_counters();
 
     // clear by write, whatever the data
-    for (int i = 0; i < 6; i++) clear_counter(i);
+    for (int i = 0; i < NUM_COUNTERS; i++) clear_counter(i);
     check_counters();
 
     // clear while the counter counts every cycle
@@ -1145,11 +1518,41 @@
     end
   endtask
 
+  // OPEN of slot 1 while a page for slot 1 goes on. The page failed its slot check at its first beat, so its later
+  // beats are dropped as well and it does not count
+  task automatic open_in_mid_page();
+    page_desc page = new_page(1, PAGE_BEATS);
+    longint accepted;
+    check_slot_registers(1, STATE_FREE, 1'b0);
+    clear_counter(COUNTER_ERR_SLOT);
+    queue_page(HOST, page);
+    wait_port_beats(HOST, 100);
+    unguarded_command(command_word(OP_OPEN, 1, 8'hE6, 16'hF106, 1, command_id), 1 << STATE_FREE);
+    command_id = (command_id + 7) & 16'hFFFF;
+    accepted = cmd_accept_cycle;
+    wait_ports_idle(10000);
+    cycles(SETTLE);
+    if (accepted < page.first_cycle + 100 || accepted >= page.last_cycle)
+      fail($sformatf("OPEN accepted at beat %0d of the page, meant for beats 100 to 510", accepted - page.first_cycle));
+    expect_register(REG_COUNTERS + 12'(4 * COUNTER_ERR_SLOT), PAGE_BEATS, 32'hFFFF_FFFF);
+    expect_register(REG_SLOT_COUNT + 12'(4 * 1), count_word(1, 0), 32'hFFFF_FFFF);
+    check_slot_registers(1, STATE_OPEN, 1'b0);
+    check_counters();
+
+    // a page that reaches the count closes the slot, whose parity then holds that page alone
+    queue_page(GC, random_offsets_page(1, 40));
+    wait_ports_idle(10000);
+    wait_slot_state(1, STATE_DRAINED, 20000);
+    wait_quiet(20000);
+    release_slot(1);
+    check_counters();
+  endtask
+
   // registers
   task automatic test_registers();
     logic [31:0] value;
     bit slverr;
-    logic [11:0] unmapped[$] = {12'h00C, 12'h020, 12'h024, 12'h03C, 12'h050, 12'h07C, 12'h098, 12'h0FC,
+    logic [11:0] unmapped[$] = {12'h00C, 12'h020, 12'h024, 12'h03C, 12'h050, 12'h07C, 12'h09C, 12'h0FC,
                                 12'h100, 12'h400, 12'hFFC, 12'h001, 12'h006, 12'h083};
     logic [11:0] read_only[$];
 
@@ -1189,7 +1592,7 @@
     expect_command(OP_CLOSE, 5, 0, 0, 0, KIND_REFUSED, 0);
     for (int s = 0; s < NUM_SLOTS; s++) check_slot_registers(s, STATE_OPEN, 1'b0);
     check_counters();
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < NUM_COUNTERS; i++) begin
       apb_write(REG_COUNTERS + 12'(4 * i), i % 2 == 0 ? 32'hFFFF_FFFF : 32'h0, slverr);
       if (slverr) fail("counter write completed with pslverr");
       counter_model[i] = 0;
