@@ -98,5 +98,30 @@ paths, which is why setup repair fought them. The APB registers are clocked
 some 220 ps before the ``clk`` registers. ``flow/balance_clocks.tcl`` now
 delays the ``apb_pclk`` tree at its root to the ``clk`` tree's mean arrival:
 on the clock-tree database of this run, 9 ``BUFx4`` took the APB mean arrival
-from 273.0 ps to 489.2 ps, against 491.8 ps for ``clk``. That step has not yet
-run inside a full flow.
+from 273.0 ps to 489.2 ps, against 491.8 ps for ``clk``.
+
+The clock-tree stage was then run again with that step, on the placement of
+the clean run (0a288e7, 8 threads, 870 s). The shift-mode session started
+from -58.2 ps, at a scan input, in place of -224.3 ps, and the paths between
+the domains now missed by 24.5 ps at most, in the other direction
+(``apb.acknowledge_cell.first_stage/D``). It added 184 buffers in place of
+249. Functional setup after the session, from ``make stage-margin-check``,
+was -109.5 ps at ``commands.pending_word[6]/D`` in place of -652.6 ps, so the
+shift-mode buffers still cost functional paths on some pins. The stage was
+not taken further.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - clean run (fc44831)
+     - APB tree delayed (0a288e7)
+   * - shift hold before the session (ps)
+     - -224.3
+     - -58.2
+   * - shift-mode hold buffers
+     - 249
+     - 184
+   * - functional setup after the session (ps)
+     - -652.6
+     - -109.5

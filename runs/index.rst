@@ -117,10 +117,74 @@ design area that OpenROAD reports (macros, taps and cells).
      - 0
      - 3,648 (routing), 55 (deck)
      - 40,051
+   * - tree under every gate (Clock tree through the gates)
+     - placement of 25cce7c with ``test_mode`` free
+     - clock tree, stopped in repair
+     - not kept
+     - not kept
+     - not kept
+     - not run
+     - not run
+     - not kept
+   * - root buffer at the pin (Clock tree through the gates)
+     - placement of 25cce7c with ``test_mode`` free
+     - clock tree, stopped in repair
+     - not kept
+     - not kept
+     - not kept
+     - not run
+     - not run
+     - not kept
+   * - clean run (Second sign-off run)
+     - fc44831
+     - clock tree, repaired
+     - -13.8
+     - not kept
+     - -59.4
+     - not run
+     - not run
+     - 39,662
+   * - clean run, clock nets on M6 and M7 (Second sign-off run)
+     - fc44831
+     - global route, stopped in its 18th extra iteration
+     - not reached
+     - not reached
+     - not reached
+     - not cleared
+     - not run
+     - not kept
+   * - clean run, clock nets on M4 to M7 (Second sign-off run)
+     - 6368343
+     - global route
+     - -4.6
+     - not kept
+     - 2.1
+     - 0
+     - not run
+     - 41,280
+   * - clean run (Second sign-off run)
+     - 6368343
+     - detailed route
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 0 (router)
+     - not measured
+   * - second sign-off (Second sign-off run)
+     - 6368343, database of the same commit
+     - sign-off command
+     - 5.4
+     - not kept
+     - -2.9 (func), -111.9 (shift)
+     - 0
+     - 0 (routing), 2 (deck)
+     - 41,280
 
 The records are ``place_first.rst``, ``place_second.rst``, ``cts_first.rst``,
-``cts_second.rst``, ``route_first.rst`` and ``signoff_first.rst`` in this
-folder, and ``signoff.csv`` holds the main figures of the first sign-off run. From the clock tree
+``cts_second.rst``, ``cts_third.rst``, ``route_first.rst``, ``signoff_first.rst``
+and ``signoff_second.rst`` in this folder, and ``signoff.csv`` holds the main
+figures of the latest sign-off run. From the clock tree
 on, setup and hold are with propagated clocks and after the stage's repair
 unless the row says otherwise. The first sign-off row gives the sign-off
 command's own figures, with extracted parasitics.
