@@ -1241,6 +1241,12 @@ control logic. Any later change under ``rtl/`` needs a reason from a report, a
 review or a failing test, given in its commit message. Coverage runs in CI from
 the freeze on.
 
+One change has been made since. At 25cce7c the ingress ports discard a page
+that a source resumes after ``rst_n``, and ``DISCARDED_BEATS`` counts the
+discarded beats, for case S2 of the second review of the plan. With the bench
+of e85dfc8 the RTL has 100% line and 99.03% branch coverage, and the bench
+catches 30 of 30 mutants over all modules and 19 of 20 in control logic.
+
 Model checking
 --------------
 
