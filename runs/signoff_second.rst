@@ -31,8 +31,19 @@ first pass to 3,037, 1,821, 28, 2 and 0.
 
 The checkout was made before the bench had been brought up to the discard
 rule of 25cce7c, so the bench, coverage, mutant and gate-level checks of this
-run judged the old bench against the new RTL and failed. They were judged
-again on the same database with the landed bench (below).
+run judged the old bench against the new RTL and failed. The checkout was
+then brought to 4d88037, whose RTL, constraints and sign-off configuration
+equal those of 6368343, and ``signoff run --record`` judged the same database
+again at 6 threads in 65 minutes::
+
+   PASS  bench        16 of 16 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF OPEN parity_delta_engine (not signed off): 23 passed; open: drc, slack, clocks, electrical
+
+``runs/signoff.csv`` holds its figures. The open checks gave the same figures
+as the first judgement, and each stands in the pending list.
 
 What the filler and flow changes gained
 ---------------------------------------

@@ -21,7 +21,9 @@ logic in the west strip.
 
 The design is not signed off. `make signoff` has rebuilt it from a clean
 checkout to GDS and the hand-off views, and `signoff` has judged every check
-in both modes. Each miss stands in signoff/pending with its figure.
+in both modes: with the landed bench, the verdict on that database is SIGNOFF
+OPEN, 23 checks passed and drc, slack, clocks and electrical open. Each miss
+stands in signoff/pending with its figure.
 
 The figures below come from that run on commit 6368343 (run record Second
 sign-off run), and from the own checks on the same files. The bench, coverage
@@ -57,10 +59,10 @@ full size with its testbench (twelve runs, all passing), the scheduling test
 at 6, 8 and 10 banks, the constraints of both modes, placement within the
 floorplan, routing with no router violations, GDS and hand-off views, and the
 project's own checks with their self-tests. Of the sign-off command's checks,
-design, bench, coverage, mutants, size, equiv, rtl, structure, crossings,
-placement, macros, grid, routing, lvs, power, ir, parasitics, corners, sdc,
-constrained and exceptions pass; antenna is not applicable, since the kit has
-no antenna rules.
+design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
+crossings, placement, macros, grid, routing, lvs, power, ir, parasitics,
+corners, sdc, constrained, exceptions and goals pass; antenna is not
+applicable, since the kit has no antenna rules.
 
 Open, with what is known of each:
 
@@ -96,7 +98,8 @@ Open, with what is known of each:
   overflow, and after the fix the same checkout redid global routing onward,
   the earlier stages kept by content. A clean run is estimated at 2 hours
   40 minutes. The bench checks of that run judged a bench from before the
-  discard rule and failed; they were judged again on the landed bench.
+  discard rule and failed; a second `signoff run` on the same database with
+  the bench of 4d88037 passed them, gate-level simulation included.
 - One mutant survives in the control draw: bit 1 of bank 6's clearing
   counter inverted. It only reorders the clearing writes within groups of
   four, so no port or register can show it.
