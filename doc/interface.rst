@@ -181,8 +181,9 @@ offsets 0 to 511 once each, but nothing requires that.
 
 The first beat that a port accepts after ``rst_n`` starts its first page only
 if its offset is 0. Otherwise the port discards that beat and every beat up to
-and including the next ``tlast`` beat, and the beat after that starts the
-first page. A source that was not reset with the engine may resume in
+and including the first ``tlast`` beat, which may be that beat itself, and the
+beat after that starts the first page. A first beat at offset 0 with
+``tlast`` is a page of one beat. A source that was not reset with the engine may resume in
 mid-page, and the tail of that page is then discarded whole instead of being
 applied as a page of its own. Discarded beats are accepted at one beat per
 cycle without the grant, form no page, change no slot and are counted in

@@ -1104,6 +1104,8 @@
     short_resets_during_access();
     reset_in_mid_page();
     check_counters();
+    first_beat_is_tlast();
+    check_counters();
     clear_during_discard();
   endtask
 
@@ -1171,6 +1173,98 @@
     expect_register(REG_COUNTERS + 12'(4 * COUNTER_HOST_PAGES), 1, 32'hFFFF_FFFF);
     expect_register(REG_COUNTERS + 12'(4 * COUNTER_GC_PAGES), 1, 32'hFFFF_FFFF);
     expect_register(REG_COUNTERS + 12'(4 * COUNTER_ERR_SLOT), 0, 32'hFFFF_FFFF);
+    check_counters();
+    release_slot(1);
+    release_slot(2);
+  endtask
+
+  // the first beat after rst_n is also a tlast beat. Away from offset 0 it is a resumed tail of one beat and is discarded
+  // alone, and at offset 0 it is a page of one beat. Either way the next page on the port is taken as a page
+  task automatic first_beat_is_tlast();
+    page_desc host_page = new_page(1, PAGE_BEATS);
+    page_desc gc_page = new_page(2, 3);
+    page_desc gc_next = new_page(2, 0);
+    longint host_discarded;
+    longint gc_discarded;
+
+    // both sources stop before their tlast beat
+    open_slot(1, 8'hC8, 16'hC311, 1000);
+    open_slot(2, 8'hC9, 16'hC312, 1000);
+    host_page.stop_at = PAGE_BEATS - 1;
+    gc_page.stop_at = 2;
+    queue_page(HOST, host_page);
+    while (!(port_page[HOST] == host_page && port_beat[HOST] == PAGE_BEATS - 1 && !port_presenting[HOST] && !port_accepted[HOST]))
+      @(negedge clk);
+    queue_page(GC, gc_page);
+    while (!(port_page[GC] == gc_page && port_beat[GC] == 2 && !port_presenting[GC] && !port_accepted[GC])) @(negedge clk);
+    cycles(SETTLE);
+
+    pulse_rst_n(6);
+    wait_ready();
+    open_slot(1, 8'hCA, 16'hC313, 1);
+    open_slot(2, 8'hCB, 16'hC314, 1);
+    host_discarded = discarded_beats[HOST];
+    gc_discarded = discarded_beats[GC];
+
+    // tails of one beat at offsets 511 and 2, each followed at once by a page that closes its slot
+    host_page.stop_at = -1;
+    gc_page.stop_at = -1;
+    for (int i = 7; i < 47; i++) gc_next.offsets.push_back(i);
+    queue_page(HOST, new_page(1, PAGE_BEATS));
+    queue_page(GC, gc_next);
+    wait_ports_idle(10000);
+    cycles(SETTLE);
+    if (discarded_beats[HOST] - host_discarded != 1 || discarded_beats[GC] - gc_discarded != 1)
+      fail($sformatf("%0d host and %0d gc beats discarded after a one-beat tail, expected 1 and 1",
+                     discarded_beats[HOST] - host_discarded, discarded_beats[GC] - gc_discarded));
+    if (discard_first_cycle[HOST] != discard_first_cycle[GC])
+      fail("host and gc one-beat tails did not start on the same edge");
+    $display("one-beat tails: %0d host and %0d gc beats discarded, %0d cycles after ready",
+             discarded_beats[HOST] - host_discarded, discarded_beats[GC] - gc_discarded, discard_first_cycle[HOST] - ready_cycle);
+    expect_register(REG_COUNTERS + 12'(4 * COUNTER_DISCARDED), 2, 32'hFFFF_FFFF);
+    expect_register(REG_COUNTERS + 12'(4 * COUNTER_HOST_PAGES), 1, 32'hFFFF_FFFF);
+    expect_register(REG_COUNTERS + 12'(4 * COUNTER_GC_PAGES), 1, 32'hFFFF_FFFF);
+    expect_register(REG_COUNTERS + 12'(4 * COUNTER_ERR_SLOT), 0, 32'hFFFF_FFFF);
+    wait_slot_state(1, STATE_DRAINED, 20000);
+    wait_slot_state(2, STATE_DRAINED, 20000);
+    wait_quiet(20000);
+    check_counters();
+    release_slot(1);
+    release_slot(2);
+
+    // sources stopped between pages, then a page of one beat at offset 0 on each port
+    pulse_rst_n(6);
+    wait_ready();
+    open_slot(1, 8'hCC, 16'hC315, 2);
+    open_slot(2, 8'hCD, 16'hC316, 2);
+    host_discarded = discarded_beats[HOST];
+    gc_discarded = discarded_beats[GC];
+    queue_page(HOST, new_page(1, 1));
+    queue_page(GC, new_page(2, 1));
+    wait_ports_idle(10000);
+    cycles(SETTLE);
+    if (discarded_beats[HOST] != host_discarded || discarded_beats[GC] != gc_discarded)
+      fail("a one-beat page at offset 0 after rst_n was discarded");
+    expect_register(REG_COUNTERS + 12'(4 * COUNTER_DISCARDED), 0, 32'hFFFF_FFFF);
+    expect_register(REG_COUNTERS + 12'(4 * COUNTER_HOST_PAGES), 1, 32'hFFFF_FFFF);
+    expect_register(REG_COUNTERS + 12'(4 * COUNTER_GC_PAGES), 1, 32'hFFFF_FFFF);
+    expect_register(REG_SLOT_COUNT + 12'(4 * 1), count_word(2, 1), 32'hFFFF_FFFF);
+    expect_register(REG_SLOT_COUNT + 12'(4 * 2), count_word(2, 1), 32'hFFFF_FFFF);
+    check_slot_registers(1, STATE_OPEN, 1'b0);
+    check_slot_registers(2, STATE_OPEN, 1'b0);
+
+    // the next pages reach the count, and each parity page holds both pages of its slot
+    gc_next = new_page(2, 0);
+    for (int i = 5; i < 45; i++) gc_next.offsets.push_back(i);
+    queue_page(HOST, new_page(1, PAGE_BEATS));
+    queue_page(GC, gc_next);
+    wait_ports_idle(10000);
+    wait_slot_state(1, STATE_DRAINED, 20000);
+    wait_slot_state(2, STATE_DRAINED, 20000);
+    wait_quiet(20000);
+    expect_register(REG_COUNTERS + 12'(4 * COUNTER_HOST_PAGES), 2, 32'hFFFF_FFFF);
+    expect_register(REG_COUNTERS + 12'(4 * COUNTER_GC_PAGES), 2, 32'hFFFF_FFFF);
+    expect_register(REG_COUNTERS + 12'(4 * COUNTER_DISCARDED), 0, 32'hFFFF_FFFF);
     check_counters();
     release_slot(1);
     release_slot(2);
