@@ -4,7 +4,8 @@ Technology
 The block is built on the ASAP7 kit as installed with OpenROAD-flow-scripts
 (``$FLOW_HOME/platforms/asap7``). ``scripts/tech_setup.py`` reads the kit's
 technology LEF, cell LEFs, slow-corner Liberty, GDS, ``make_tracks.tcl``,
-``setRC.tcl`` and ``rcx_patterns.rules`` where they lie, and writes the files in
+``setRC.tcl`` and ``rcx_patterns.rules`` where they lie, together with the
+figures of a routed run in ``tests/fixtures``, and writes the files in
 ``tech/``. Each of them is generated and says so in its first line. ``make
 tech`` regenerates them, and ``make tech-check`` fails when the committed files
 differ from a fresh generation. Output is sorted and printed with fixed
@@ -27,10 +28,15 @@ precision, so a second run gives identical files.
    * - ``clock_buffers.txt``
      - the buffers the clock-tree builder may use
    * - ``rc.csv``
-     - wire resistance and capacitance per micron, as the flow estimates them and
-       as the extraction rules give them
+     - wire and via resistance and capacitance that the flow estimates with,
+       fitted to a routed run, beside the platform's values and the extraction
+       rules' values
+   * - ``global_route.csv``
+     - the global router's layer adjustments, and the per-layer comparison of
+       the routed run that they and ``rc.csv`` are fitted to
    * - ``margins.csv``
-     - setup and hold margins for placement, clock-tree synthesis and global routing
+     - setup and hold margins for placement, clock-tree synthesis and global
+       routing, measured on a routed run
 
 Layers
 ------
@@ -153,173 +159,475 @@ of scan. SDFH scan flops and the ICG clock gates are usable, although the
 platform bars them, since scan replacement and ``clock_gate`` place them and
 the resizer must be able to size them.
 
-The clock tree is built from LVT buffers of drive 4 and above
-(``clock_buffers.txt``). BUFx2, BUFx3 and all inverters stay off the tree.
-SLVT buffers of drive 4 and above are marked ``trunk`` and may be placed on the
-designed trunk only.
+The clock network uses buffers of drive 4 and above in either flavour
+(``clock_buffers.txt``): the trunk and the trees take SLVT ``BUFx24``,
+``BUFx16f`` and ``BUFx12f``, and balancing takes SLVT ``BUFx4``. BUFx2, BUFx3
+and all inverters stay off the tree, apart from the last buffer of an SRAM
+clock chain, which may be sized down for a finer step. Flops stay LVT. Of the
+SLVT clock gates only ``ICGx4`` is usable, since the clock tree set-up sizes
+every gate to it for the insertion budget.
 
 Parasitics
 ----------
 
-From placement to global routing the flow estimates wires with the platform's
+From placement to global routing the flow estimates wires with
 ``set_layer_rc`` values per layer and ``set_wire_rc`` values for wires whose
-layer is not yet known. Extraction in the flow's final report uses OpenRCX
-with ``rcx_patterns.rules``, the kit's only rule set, which sign-off also
-uses. The rules give, for each
-layer and each layer below and above, the coupling and fringe capacitance per
-side in pF/um against the distance to the neighbour, and the resistance in
-kohm/um. One extraction of three parallel 10 um M3 wires at minimum spacing
-gave 313.4 ohm per wire and 0.97 fF of coupling between neighbours, which is
-31.3 ohm/um and 0.097 fF/um as the table reads, so the units above were taken
-from that run.
+layer is not yet known. ``flow/set_rc.tcl`` sets both from ``rc.csv`` in place
+of the platform's ``setRC.tcl``. The flow names it in ``LAYER_PARASITICS_FILE``,
+which the installed ORFS sources in every stage that loads a design. The
+platform's ``SET_RC_TCL`` is read by no script of this ORFS, and its detailed
+placement step sources ``setRC.tcl`` again, for that step's own report only.
+The per-layer values of M1 to M7 are fitted to a routed run. The ``set_wire_rc``
+values and the via resistances stay the platform's, so placement estimates
+wires as it did when the margins were measured.
+
+Extraction in the flow's final report uses OpenRCX with
+``rcx_patterns.rules``, the kit's only rule set, which sign-off also uses. The
+rules give, for each layer and each layer below and above, the coupling and
+fringe capacitance per side in pF/um against the distance to the neighbour,
+and the resistance in kohm/um. One extraction of three parallel 10 um M3 wires
+at minimum spacing gave 313.4 ohm per wire and 0.97 fF of coupling between
+neighbours, which is 31.3 ohm/um and 0.097 fF/um as the table reads, so the
+units were taken from that run.
 
 .. list-table::
    :header-rows: 1
 
    * - wire
-     - estimate R (ohm/um)
-     - estimate C (fF/um)
-     - extracted R (ohm/um)
-     - extracted C, no neighbour (fF/um)
-     - extracted C, both neighbours (fF/um)
+     - rules R (ohm/um)
+     - rules C, no neighbour (fF/um)
+     - rules C, both neighbours (fF/um)
    * - M1
-     - 70.42
-     - 0.0000
      - 31.29
      - 0.0999
      - 0.2418
    * - M2
-     - 46.23
-     - 0.1845
      - 29.71
      - 0.0985
      - 0.2289
    * - M3
-     - 36.33
-     - 0.1540
      - 31.29
      - 0.1193
      - 0.2410
    * - M4
-     - 20.31
-     - 0.1894
      - 18.04
      - 0.1354
      - 0.2627
    * - M5
-     - 19.30
-     - 0.1716
      - 18.99
      - 0.1157
      - 0.2627
    * - M6
-     - 11.86
-     - 0.1761
      - 11.88
      - 0.1335
      - 0.2520
    * - M7
-     - 12.53
-     - 0.1470
      - 12.51
      - 0.1279
      - 0.2664
    * - M8
-     -
-     -
      - 8.45
      - 0.1162
      - 0.2622
    * - M9
-     -
-     -
      - 8.89
      - 0.1182
      - 0.2493
-   * - signal, any layer
+
+"No neighbour" is a wire over the layer below with no wire beside it, and "both
+neighbours" a wire between the layers below and above with a wire at minimum
+spacing on each side. M8 and M9 have no estimate, and a step that analyses the
+grid on them needs a ``set_layer_rc``, for which the rules' values serve.
+
+Correlation with extraction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification requires that after routing the total global-route wire
+capacitance of each of M2 to M7 matches extraction within 5%. ``make
+correlation-check`` compares the global-route length on each layer times the
+estimate per micron in ``rc.csv`` with the sign-off extraction, whose total for
+each net it splits over the net's layers by routed length times the rules'
+mean capacitance per micron.
+
+The fit was made on run 6368343 (flow results in
+``build/flow/results/asap7/parity_delta_engine/base``, sign-off extraction in
+``build/signoff/full2/parasitics``), whose global route used the platform's
+values and an adjustment of 0.25 on every layer. The length ratio is the
+global route's length on a layer over the detailed route's. It is the product
+of the global route's length over the detailed route's across the layers of
+the same direction (M2, M4 and M6, or M3, M5 and M7) and of the layer's share
+of that direction in the global route over its share in the detailed route.
+The capacitance ratio is the platform's estimate per micron over the
+extraction's per routed micron. The difference is the check's figure for that
+run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - global route (um)
+     - detailed route (um)
+     - length ratio
+     - of which direction
+     - of which layer share
+     - capacitance ratio
+     - difference
+     - cause
+   * - M2
+     - 207,200
+     - 127,138
+     - 1.630
+     - 1.180
+     - 1.381
+     - 1.139
+     - +85.6%
+     - layer assignment, then length and capacitance
+   * - M3
+     - 313,756
+     - 258,158
+     - 1.215
+     - 1.170
+     - 1.038
+     - 0.910
+     - +10.6%
+     - length, partly offset by capacitance
+   * - M4
+     - 146,841
+     - 156,069
+     - 0.941
+     - 1.180
+     - 0.797
+     - 1.029
+     - -3.2%
+     - layer assignment offset by length
+   * - M5
+     - 89,824
+     - 85,700
+     - 1.048
+     - 1.170
+     - 0.896
+     - 1.000
+     - +4.8%
+     - layer assignment offset by length
+   * - M6
+     - 125,967
+     - 123,565
+     - 1.019
+     - 1.180
+     - 0.864
+     - 0.986
+     - +0.5%
+     - layer assignment offset by length
+   * - M7
+     - 8,012
+     - 7,819
+     - 1.025
+     - 1.170
+     - 0.876
+     - 0.769
+     - -21.2%
+     - capacitance per micron
+
+The global route is 17% to 18% longer than the detailed route in each
+direction, more than half of the excess on nets under 10 um, whose global
+route runs from gcell to gcell (1.9 times the routed length below 2 um, 1.03
+above 100 um). It
+also puts 43% of the horizontal length on M2, where the detailed router puts
+31%, and too little on M4 and M6. On M7 the estimate per micron is 23% low.
+
+``tech_setup.py`` fits the adjustments of M2 to M7 so that each layer's share
+of its direction follows the detailed route. It takes a layer's share to scale
+with its free capacity, one less the adjustment, and keeps each direction's
+total capacity, so that the two-dimensional route is not changed. M1, the pin
+layer, keeps its adjustment. The global router follows the adjustments only in
+part, so a repeat of the run's global route with the fitted adjustments is
+measured on the run's own global-route database and recorded with the run's
+figures. Resistance and capacitance per micron are then the extraction's
+totals over the global-route length that this repeat gives, scaled to the run's
+own global route. The values are therefore per micron of global route, not of
+wire. The run's global route used M2 and M3 5% and 4% more, and M4 and M5 7%
+and 10% less, than the repeat outside the flow, and the fit takes that
+difference to persist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - fitted R (ohm/um)
+     - fitted C (fF/um)
+     - platform R (ohm/um)
+     - platform C (fF/um)
+     - extracted R per routed um, 6368343
+     - extracted C per routed um, 6368343
+     - adjustment, 6368343
+     - fitted adjustment
+   * - M1
+     - 31.28
+     - 0.1596
+     - 70.42
+     - 0.0000
+     - 31.49
+     - 0.1606
+     - 0.25
+     - 0.25
+   * - M2
+     - 23.06
+     - 0.1226
+     - 46.23
+     - 0.1845
+     - 30.48
+     - 0.1620
+     - 0.25
+     - 0.46
+   * - M3
+     - 29.10
+     - 0.1542
+     - 36.33
+     - 0.1540
+     - 31.93
+     - 0.1692
+     - 0.25
+     - 0.32
+   * - M4
+     - 15.99
+     - 0.1609
+     - 20.31
+     - 0.1894
+     - 18.31
+     - 0.1842
+     - 0.25
+     - 0.07
+   * - M5
+     - 14.94
+     - 0.1340
+     - 19.30
+     - 0.1716
+     - 19.13
+     - 0.1716
+     - 0.25
+     - 0.21
+   * - M6
+     - 11.49
+     - 0.1718
+     - 11.86
+     - 0.1761
+     - 11.95
+     - 0.1787
+     - 0.25
+     - 0.14
+   * - M7
+     - 7.24
+     - 0.1100
+     - 12.53
+     - 0.1470
+     - 12.58
+     - 0.1912
+     - 0.25
+     - 0.19
+   * - ``set_wire_rc -signal``
+     - 32.32
+     - 0.1733
      - 32.32
      - 0.1733
      -
      -
      -
-   * - clock, platform
+     -
+   * - ``set_wire_rc -clock``
+     - 51.40
+     - 0.1445
      - 51.40
      - 0.1445
      -
      -
      -
-   * - clock, this block (M5)
-     - 19.30
-     - 0.1716
-     -
-     -
      -
 
-"No neighbour" is a wire over the layer below with no wire beside it, and "both
-neighbours" a wire between the layers below and above with a wire at minimum
-spacing on each side. The estimates of M2 to M7 lie between the two. The
-platform sets the M1 capacitance to almost zero, since its fitted value was
-negative. M8 and M9 have no estimate, and a step that analyses the grid on
-them needs a ``set_layer_rc``, for which the extracted values serve.
+The extracted resistance of each net is its SPEF total less its vias at the
+platform's via resistance, split over its layers by length times the rules'
+resistance. It comes within 2.6% of the rules on every layer. The clock-tree
+step estimates clock wires with ``set_wire_rc -clock -layer``, which takes the
+fitted values of the layer that ``flow/cts_setup.tcl`` names.
 
-The platform estimates clock wires at 51.4 ohm/um, 2.7 times the resistance
-of M5, on which the tree is routed. The block estimates its
-clock with ``set_wire_rc -clock -layer M5``, which is the last row.
+The fit is measured on the next full run. What the fitted values give on run
+6368343 itself is a prediction only:
 
-The specification requires that after routing the total global-route wire
-capacitance of each of M2 to M7 matches extraction within 5%. That comparison
-is made on a routed run and is not part of the generated set-up.
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - platform values, global route of 6368343 (measured)
+     - fitted values, global route of 6368343 (prediction)
+     - fitted values and adjustments, repeat global route of 6368343 (prediction)
+     - next full run
+   * - M2
+     - +85.6%
+     - +23.3%
+     - -4.9%
+     - not measured
+   * - M3
+     - +10.6%
+     - +10.8%
+     - -3.5%
+     - not measured
+   * - M4
+     - -3.2%
+     - -17.8%
+     - +7.0%
+     - not measured
+   * - M5
+     - +4.8%
+     - -18.1%
+     - +11.6%
+     - not measured
+   * - M6
+     - +0.5%
+     - -2.0%
+     - +0.3%
+     - not measured
+   * - M7
+     - -21.2%
+     - -41.0%
+     - -2.3%
+     - not measured
+
+The third column is the repeat route as it came out of the router, without the
+scaling to the run's own global route. With that scaling it is zero on every
+layer by construction. The next run routes the clock trunk and the upper tree
+levels on M6 and M7 instead of M4 to M7, which moves length between layers
+that this run did not see. The check's split of each net's extraction over its
+layers is itself an attribution: a least-squares fit of the 75,692 net totals
+on their routed lengths gives 0.174 and 0.159 fF/um on M2 and M3 against the
+check's 0.162 and 0.169.
 
 Margins
 -------
 
-A register-to-register path at the slow corner has the period less the setup
-uncertainty and the 5% late derate:
-
-   937 - 30 - 0.05 x 937 = 860 ps
-
-Each stage repairs to its own margin, which is the degradation expected
-between the end of that stage and sign-off. Margins are rounded up to 5 ps.
-They are starting values, and the runs measure them.
-
-Setup:
-
-* Global routing, 15 ps. The specification holds the 200 worst setup slacks
-  at global routing within 15 ps of sign-off.
-* Clock-tree synthesis, 15 + 28.7 = 43.7 ps, so 45 ps. Global routing lengthens
-  wires over the placement estimate. Taking a 10% detour on the wire delay,
-  and wire delay as a third of the 860 ps budget, gives 0.10 x 860 / 3 = 28.7 ps.
-* Placement, 43.7 + 40 + 15 = 98.7 ps, so 100 ps. The tree adds skew, of which
-  a critical path is taken to see half the 80 ps limit (40 ps). With a
-  propagated clock the 5% derate also acts on the clock path below the last
-  common buffer. Taking 150 ps of the 350 ps insertion as uncommon at each end
-  gives 0.05 x 150 x 2 = 15 ps.
-
-Hold is repaired only once the clock is propagated:
-
-* Global routing, 10 ps. Half of the 150 ps uncommon clock path is taken as
-  wire delay (75 ps). The specification's 5% capacitance tolerance at each end
-  gives 0.05 x 75 x 2 = 7.5 ps.
-* Clock-tree synthesis, 7.5 + 12.1 = 19.6 ps, so 20 ps. The tree is estimated
-  on M5 but also routed on M4, whose resistance-capacitance product is 16%
-  higher (20.31 x 0.1894 against 19.30 x 0.1716), and 0.16 x 75 = 12.1 ps.
-* Placement, none. Hold is reported on ideal clocks but not repaired.
+Each stage repairs to its own margin, which is the change of slack expected
+between the end of that stage and sign-off. The margins are measured on a
+routed run. Each stage's database is timed as ``make stage-margin-check`` times
+it, at both corners and with the stage's own parasitics, and the change to
+sign-off (functional mode, slow and fast corners) is taken on the 200 worst
+endpoints of each side, as the correlation check takes them. A positive change
+is a slack that got worse after the stage. The margin is the worst change,
+rounded up to 5 ps and never below it. The global-route setup margin is held at
+the specification's 15 ps, since the fitted parasitics remove most of the
+global route's pessimism and its worst change will rise. The planned margins
+came from an estimate of skew, detours and derates, without a run.
 
 .. list-table::
    :header-rows: 1
 
    * - stage
-     - setup margin (ps)
-     - hold margin (ps)
+     - check
+     - planned (ps)
+     - stage worst slack, 6368343 (ps)
+     - change to sign-off, 6368343, mean and worst (ps)
+     - margin (ps)
+     - next full run
    * - placement
+     - setup
      - 100
+     - -33.5
+     - -6.6, +363.7 on 342 endpoints
+     - 365
+     - not measured
+   * - placement
+     - hold
      - not repaired
+     - -19.2
+     - -25.5, +80.6 on 399 endpoints
+     - not repaired
+     - not measured
    * - clock-tree synthesis
+     - setup
      - 45
+     - -652.6
+     - -209.1, +28.7 on 332 endpoints
+     - 30
+     - not measured
+   * - clock-tree synthesis
+     - hold
      - 20
+     - -46.3
+     - -5.8, +45.4 on 368 endpoints
+     - 50
+     - not measured
    * - global routing
+     - setup
      - 15
+     - -26.7
+     - -30.3, +3.2 on 246 endpoints
+     - 15
+     - not measured
+   * - global routing
+     - hold
      - 10
+     - +2.1
+     - 0.0, +29.9 on 309 endpoints
+     - 30
+     - not measured
+
+The placement setup figure comes from input-port paths. Of the 61 endpoints
+that lost more than 100 ps after placement, 60 start at an input port
+(``cmd_``, ``host_``, ``gc_`` and ``parity_tready``) and one at an ``apb_pclk``
+register. The port paths had 149 to 388 ps of slack at placement and 5 to
+69 ps at sign-off, and the whole change falls in the clock-tree stage, where
+the port budgets move to the mean clock arrival and hold repair adds delay
+cells. No placement meets a 365 ps margin, so ``make stage-margin-check`` fails
+at placement until these paths lose less. The worst
+hold changes at the clock tree and at global routing are on scan inputs (SI),
+whose functional-mode check is described under Scan flop timing checks.
+
+The next run builds a designed clock trunk, estimates clock wires on another
+layer and routes the upper tree on M6 and M7, and it estimates with the fitted
+parasitics. The placement setup figure depends on the clock arrivals at the
+port registers, and the clock-tree setup and hold and the global-route hold
+figures depend on the tree and its estimate, so these may not carry over. The
+global-route setup figure changes with the fitted parasitics.
+
+Re-measuring on a routed run
+----------------------------
+
+A block re-measures the figures on its own routed run, with the checkout that
+made the run, since the stage timing must estimate as that run did:
+
+1. ``make correlation-check`` writes the global-route and routed lengths of
+   each net to ``build/physchecks/correlation``.
+2. ``scripts/tech_measure.tcl`` with ``MEASURE=vias`` on the routed database
+   counts each net's vias. With ``MEASURE=endpoints`` it times ``3_place.odb``
+   (``STAGE_CLOCK_TREE=0``, ``STAGE_PARASITICS=placement``), ``4_cts.odb``
+   (``1``, ``placement``) and ``5_1_grt.odb`` (``1``, ``global_route``), and the
+   routed database with the sign-off SPEF for the sign-off side. For run
+   6368343 the sign-off side is the sign-off timing's own worst slack of each
+   endpoint in the functional mode at SS and FF.
+3. ``MEASURE=global_route`` repeats the global route of ``5_1_grt.odb`` twice,
+   with the run's adjustments and with those that ``make tech`` fits, given
+   as ``layer,adjustment`` files in ``ADJUSTMENTS`` and the run's
+   ``set_routing_layers`` arguments in ``ROUTING_LAYERS``. ``tech_setup.py``
+   stops when the fixture's repeat used other adjustments than it fits, so the
+   first pass writes the fixture with the run's adjustments in both places,
+   and ``make tech`` then fails and names the adjustments to route.
+4. ``tech_setup.py --measure`` writes ``tests/fixtures/layer_correlation.csv``
+   and ``tests/fixtures/stage_degradation.csv``, and ``make tech`` and ``make
+   tech-check`` follow.
+
+For run 6368343::
+
+   python3 scripts/tech_setup.py --measure --run "6368343 (...)" \
+     --global-lengths build/physchecks/correlation/global_lengths.csv \
+     --routed-lengths build/physchecks/correlation/routed_lengths.csv \
+     --vias vias.csv --spef build/signoff/full2/parasitics/SS.spef \
+     --adjustments run_adjustments.csv --trial-adjustments fitted_adjustments.csv \
+     --trial-base trial_run.csv --trial trial_fitted.csv \
+     --endpoints placement=placement.csv --endpoints cts=cts.csv \
+     --endpoints global_route=global_route.csv --signoff-endpoints signoff.csv
+
+The fit is then measured by ``make correlation-check`` and ``make
+stage-margin-check`` on the next full run, never on the run it was fitted to.
+``tests/cases/correlation_m5_high.spef``, the correlation check's bad input,
+holds 102% of the estimate in ``rc.csv`` on every layer but M5 (120%), so it
+is updated with each new fit.
 
 Constraints
 -----------
@@ -451,3 +759,58 @@ catches both.
 The chains are traced through the netlist, across buffers, inverters and
 lockup latches. Before stitching the check reports the chains as missing, and
 fails on that only when ``SCAN_CHAINS_REQUIRED=1``.
+
+Scan flop timing checks
+-----------------------
+
+The scan flops SDFHx1 to SDFHx4 of the LVT and SLVT libraries, at SS and FF,
+give D, SI and SE each a setup and a hold check against CLK three times: twice
+with a condition on the other inputs and once without one. The SI checks hold
+when ``D*SE`` and ``!D*SE``, the D checks when ``!SE*SI`` and ``!SE*!SI``. In
+all 192 constraint tables of these cells the unconditional check is, entry by
+entry, the larger of its two conditional ones, so it is the shift check on SI
+and the functional check on D, applied whatever ``scan_en`` is.
+
+OpenSTA, in ``sta`` and in ``openroad``, disables a conditional check whose
+condition is false under the constants of ``set_case_analysis``, and keeps the
+unconditional one. This was timed on two SDFHx1_ASAP7_75t_L flops at FF, the
+first driving the second's SI directly and its D through a BUFx2, with the
+scan enable from a port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_en``
+     - hold slack at SI (ps)
+     - hold slack at D (ps)
+     - checks left at SI
+     - checks left at D
+   * - not set
+     - 24.21
+     - 36.38
+     - all three
+     - all three
+   * - held at 0
+     - 24.21
+     - 36.38
+     - unconditional
+     - all three
+   * - held at 1
+     - 24.21
+     - 36.46
+     - all three
+     - unconditional
+
+So with ``scan_en`` held at 0 the hold and setup checks on SI are still made,
+with the shift-mode values, and with ``scan_en`` held at 1 those on D are still
+made, with the functional values. ``report_edges`` shows the conditional SI arcs
+as disabled by the constant and the unconditional one as active. The worst
+functional hold endpoints at sign-off of run 6368343 are SI pins (-2.9 ps at
+FF), and so are the worst hold changes in Margins. Setting
+``sta_cond_default_arcs_enabled`` to 0 removes the unconditional checks, but
+with them the unconditional CLK to QN arc, after which no path is timed at
+all, so it is no remedy. ``signoff help timing`` states that each mode is timed
+from the committed constraints in an openroad session and lists no handling of
+conditional checks. It was not tested there, but the same timer gives the same
+result, so a functional-mode hold check on SI stays in sign-off unless the
+constraints remove it.
