@@ -110,3 +110,10 @@ min = 34.0
 [[goal]]
 figure = "bench_patch_gbps"
 min = 17.0
+
+# outline fixed at RTL freeze: 1.2:1 at 48% starting utilization of the
+# frozen netlist's cells and macros, grown less than 1% to fit the macro array
+[[goal]]
+figure = "die_area_um2"
+min = 78000
+max = 80000
