@@ -125,8 +125,7 @@ about 32 flops. With one gate for 256 flops, the first clock tree put two
 levels of buffers below each gate, and the enables from the ingress pins missed
 setup by up to 275 ps. With 32 flops a gate still needs one or two buffer
 levels below it to keep the clock slew within its limit, so its enable loses
-the gate's delay, its subtree and the gate's enable setup (Clock tree as
-built). Control flops use the ungated clock and reset synchronously.
+the gate's delay, its subtree and the gate's enable setup (Clocking). Control flops use the ungated clock and reset synchronously.
 
 ingress_port
 ~~~~~~~~~~~~
@@ -889,20 +888,12 @@ The south group has one pin per 0.23 um, about one in five M5 tracks.
 Clocking
 --------
 
-The ``clk`` tree is rooted at the pin in the south-west corner. The west strip
-has a separate branch from the root. A designed trunk on M6 and M7, with a
-non-default rule of double width and spacing, runs from the root towards the
-centroid of the bank array and FIFO row sinks, with no detour through the
-array centre. Clock gates sit near the leaves, with one or two buffer levels
-below each (Clock tree as built).
-
-The farthest sinks, in the north-east of the FIFO row, are about 490 um of
-trunk from the root. With LVT clock buffers this is estimated at about 340 ps
-of insertion, against the limit of 350 ps. A trunk through the array centre
-and back to the west strip would be about 595 um and 380 ps. Each 100 um of
-trunk costs about 38 ps, and a detour of 30 um takes the whole margin. The
-trunk is therefore designed and checked at the first clock tree, and SLVT
-clock buffers may be used on it.
+``clk`` enters at the south-west corner and reaches the far corner of the FIFO
+row through about 480 um of trunk. The tree has three parts: a trunk built by
+script from the pin to one tap in each sink region, a tree that the tree
+builder of OpenROAD builds below each tap and below each clock gate, and
+balancing that adds delay where a subtree is early (``flow/cts_setup.tcl``,
+``flow/clock_trunk.tcl``, ``flow/post_cts.tcl``).
 
 .. list-table::
    :header-rows: 1
@@ -913,59 +904,135 @@ clock buffers may be used on it.
      - measured over
    * - insertion delay
      - 350 ps
-     - flip-flop clock pins, SS corner
+     - flip-flop clock pins of each clock, SS corner
    * - skew
      - 80 ps
-     - flip-flop clock pins, SS corner
+     - flip-flop clock pins of each clock, SS corner
    * - port registers from the mean arrival
      - 47 ps
      - registers on port paths, every corner
+   * - clock pin slew
+     - 60 ps
+     - every clock pin, TT corner
    * - SRAM clock offset
      - 10 to 20 ps early
-     - SRAM clock pins against the mean flop arrival, reported apart from skew
+     - SRAM clock pin against the mean arrival of the flops of its own bank
+       slice or of the FIFO, reported apart from skew
 
-The SRAM clock pins are sinks of the same tree. An early offset of 10 to 20 ps
-at the SRAMs helps their input hold and the ``rd_out`` path. The port
-registers sit on the balanced tree, and the west strip branch is balanced to
-the mean arrival. ``apb_pclk`` has a small tree for the APB front end near the
-south-west corner.
+Sink regions
+~~~~~~~~~~~~
 
-Clock tree as built
-~~~~~~~~~~~~~~~~~~~
+The sinks of ``clk`` are cut into regions by the floorplan. In x they are the
+west strip and one column for each pair channel and for the gap between the
+pair columns, split halfway between the channels. In y they are the south bank
+row, the middle channel, the north bank row and the FIFO row. Each region that
+holds sinks gets a tap, a ``BUFx24`` placed on its column line at the mean y
+of its sinks (in the west strip at their centroid). At 8 banks there are 15
+taps, fed by 20 to 720 sinks each: clock gate pins and the flops that no gate
+drives. The macro edges, channels and bands are found by query, so the regions
+follow the floorplan at any bank count.
 
-The flow builds the tree with the tree builder of OpenROAD
-(``flow/stages/cts.mk``). LVT ``BUFx12`` buffers are used with a ``BUFx24``
-root, clock wires are estimated on M5, and the nets above the leaves carry
-double spacing down to half the tree's depth. The global router keeps the
-clock nets on M4 to M7 (``flow/global_route_setup.tcl``).
+Trunk
+~~~~~
 
-Every wide register is a ``gated_register``, with one clock gate for each lane
-of 32 flops. The gates are sized to ``ICGx4`` before the tree. The tree
-builder puts the gates on a tree of their own, balanced against the clusters
-of free flops, and builds one or two levels of buffers under each gate, so
-that the lane's clock slew stays within its limit. The SRAM clock pins are
-taken off the tree before it is built and joined afterwards to the clock input
-net of the nearest clock gate on ``clk`` (``flow/post_cts.tcl``). An SRAM then
-sees the clock a gate and its subtree before the gated flops that write it,
-which is its early offset.
+The trunk is a tree of SLVT ``BUFx24`` buffers. The root stands beside the
+``clk`` pin. It drives a junction in the west strip at the height of the
+middle channel, which feeds the west taps and a centre junction on the middle
+column. The centre feeds one junction on each column line in the middle
+channel, and each column junction feeds the taps of its column. A run longer
+than 160 um gets a repeater. No tap is more than four trunk buffers from the
+pin. The trunk runs in the channels, and its nets carry a non-default rule of
+double spacing at the default width, so that the estimates before extraction
+hold for them. The global router keeps every clock net without a register pin
+(the trunk and the upper levels of each tree) on M4 to M7, and the leaf nets
+take the signal layers (``flow/global_route_setup.tcl``). The router applies
+its clock range to all of these nets alike, and with the 1,400 upper nets of
+the trees on M6 and M7 alone its overflow did not clear in 30 extra
+iterations, so the trunk is not held to M6 and M7.
 
-The ``apb_pclk`` tree is small and would clock the APB registers some 220 ps
-before the ``clk`` registers. In shift both pins take one tester clock, and
-that offset would need hold delay on paths into the ``clk`` registers that
-also carry functional paths. After the tree, buffers at the ``apb_pclk`` root
-delay it to the mean arrival of the ``clk`` registers within 15 ps at the SS
-corner (``flow/balance_clocks.tcl``). The buffer chain and the ``clk`` tree
-scale differently between the corners, so at FF the APB tree is some 20 ps
-early again. A session after the tree repairs hold in the shift mode for what
-remains (``flow/shift_hold.tcl``). The functional mode times ``apb_pclk``
-apart from ``clk`` and counts its port budgets from its own mean arrival, so
-the delay costs it nothing.
+The taps are balanced at their inputs before the tree is built: each early tap
+gets ``BUFx4`` delay buffers in front of it until it is within 4 ps of the
+latest one. The west taps, a few tens of um from the pin, take most of them.
 
-This is not yet the planned tree. The tree builder places its root buffer at
-the centroid of the sinks, so about 180 ps of insertion lies between the pin
-and the root, and the gates add their own delay and subtree to the gated
-lanes. The designed trunk from the pin has not been built, and the insertion
-and skew limits are not met (run records, Clock tree through the gates).
+Trees below the taps and gates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every wide register is a ``gated_register`` with one clock gate for each lane
+of 32 flops. The gates are sized to SLVT ``ICGx4`` before the tree. The tree
+builder gets the tap nets, the output net of every clock gate and the
+``apb_pclk`` net as its roots (``-clk_nets``), and builds an H-tree of SLVT
+``BUFx16f`` and ``BUFx12f`` buffers below each. It balances each tree alone, so
+a gated flop sees a gate and its subtree more than an ungated flop of the same
+tap. The SRAM clock pins are taken off the net before the tree and joined
+afterwards.
+
+Balancing
+~~~~~~~~~
+
+After the tree, both clocks are brought into one window below the latest
+``clk`` flop (``flow/balance_clocks.tcl``). From the root down, a subtree whose
+latest flop is more than 8 ps ahead of the window is delayed as a whole by
+``BUFx4`` pads in front of the cell that drives it; otherwise its branches are
+looked at in turn. The delay therefore goes in at the highest point that
+serves, usually in front of a gate or of a tap's tree of ungated flops. The
+window is 20 ps below the latest flop. The ``apb_pclk`` tree is brought into
+the same window, since in shift both pins take one tester clock and its
+registers exchange scan data with ``clk`` registers. The functional mode times
+``apb_pclk`` apart from ``clk`` and counts its port budgets from its own mean
+arrival, so the delay costs it nothing there. Balancing runs once on placement
+parasitics after the tree and once more on the global routes
+(``flow/post_global_route.tcl``), each time only adding delay.
+
+SRAM clocks
+~~~~~~~~~~~
+
+Each SRAM is clocked from the tap of the channel that it faces, through a
+chain of SLVT buffers beside its clock pin (``flow/memory_clocks.tcl``). The
+chain is cut to a length that puts the SRAM clock 15 ps ahead of the mean
+arrival at the flops of its own bank slice or of the FIFO, and its last buffer
+is sized for the finer step. The early offset helps the SRAM input hold and
+the ``rd_out`` path.
+
+Insertion budget
+~~~~~~~~~~~~~~~~
+
+The budget is set by segment at the SS corner, from the cells' Liberty delays
+and the per-layer RC of the technology set-up (M6 11.5 ohm/um and
+0.17 fF/um). An SLVT ``BUFx24`` stage with its load takes 22 to 30 ps, and a
+run of 150 um on M6 about 25 ps more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - segment
+     - budget
+     - basis
+   * - pin to tap output
+     - 180 ps
+     - root, two junctions, column junction and tap, five stages of about
+       25 ps, and about 480 um of M6 and M7 at about 0.12 ps/um
+   * - tap output to gate input
+     - 55 ps
+     - two or three tree levels of ``BUFx16f`` and ``BUFx12f``
+   * - gate
+     - 25 ps
+     - SLVT ``ICGx4``, CLK to GCLK
+   * - gate to flop
+     - 45 ps
+     - two tree levels
+   * - left for balancing
+     - 45 ps
+     - the window and the last pads
+
+The clock check (``make clock-check``) reports each segment at the latest and
+at the first flop, at every stage from the tree on. The first trial of this
+tree, on the placement of 6368343 with clock wires estimated on M6, measured
+294 ps from the pin to the tap output, 69 ps from the tap to the gate, 21.5 ps
+in the gate and 73.5 ps from the gate to the latest flop: 458 ps in all,
+against the limit of 350 ps (run record Designed clock trunk). The trunk is
+over its budget because every junction costs a full stage, and the gate's tree
+because the tree builder puts a root buffer below every gate.
 
 Power grid
 ----------
@@ -1068,9 +1135,10 @@ uncertainty, reduced by about 5% for derates.
 The budgets apply both ways. The ``gc_`` ports are the tightest, and
 ``gc_tready`` has about 415 ps from the clock of its register to the pin.
 
-Synthesis maps to LVT cells only, and flops and clock gates are always LVT.
-SLVT cells come in only through timing repair and on the clock trunk, and RVT
-cells are not used. ``DFFASRHQNx1`` is used only in the reset synchronizers,
+Synthesis maps to LVT cells only, and flops are always LVT. SLVT cells come in
+through timing repair and in the clock network (trunk, tree buffers and the
+clock gates, which are sized to SLVT ``ICGx4`` before the tree), and RVT cells
+are not used. ``DFFASRHQNx1`` is used only in the reset synchronizers,
 the HB delay cells only for hold repair at the SRAM inputs, and the tie cells,
 which are on the dont-use list, only where the tie step places them by name.
 Clock tree buffers have a drive of 4 or more. The full cell list is in
@@ -1079,8 +1147,12 @@ Technology, Cells.
 Test and scan
 -------------
 
-The design has full scan with 16 chains, stitched by placement after global
-placement. The scan flop of the kit (``SDFHx1``) has only a QN output, and the
+The design has full scan with 16 chains. They are stitched by placement after
+global placement, so that placement sees the chain wires, and stitched again by
+clock leaf once the tree is built (``flow/scan_order.tcl``): the flops of one
+leaf net lie in a row along a chain, leaves are taken in placement order, and
+the chains stay within one leaf of equal length. A hop inside one leaf sees
+no skew, so only a change of leaf can need hold delay. The scan flop of the kit (``SDFHx1``) has only a QN output, and the
 chains invert. The ``reset_sync`` flops are left out of scan. Every chain
 starts and ends on ``clk`` flops next to the scan pins. The ``apb_pclk`` flops
 sit inside chain 15 between two ``DLLx1`` lockup latches, and no chain ends on
@@ -1123,9 +1195,19 @@ Modes
 ``scan_en`` and ``test_mode`` are held by case analysis in each mode. Both
 modes are timed at the SS and FF corners. Crossings between the clocks and
 reset paths are bounded at one ``clk`` period without a hold check. In
-``shift`` both clocks are timed as one 100 MHz source. The flow places and
-repairs with the ``func`` constraints, where ``scan_en`` is 0, and does not
-yet time or repair the shift paths.
+``shift`` both clocks are timed as one 100 MHz source.
+
+The scan flop's Liberty gives both D and SI a hold check without a condition,
+beside the checks that need SE low (for D) or high (for SI), and case analysis
+leaves the unconditional ones in place (Technology, Scan flop timing checks). The
+``func`` constraints therefore drop the hold check at SI, which the flop does
+not select while ``scan_en`` is 0, and the ``shift`` constraints drop it at D.
+Each input's hold is signed off in the mode that selects it.
+
+The flow places and repairs with the ``func`` constraints, with ``scan_en``
+left free but untimed. Scan input hold is repaired in a session in the
+``shift`` mode after the tree, with the margin of the scan row of the
+technology set-up (``flow/shift_hold.tcl``).
 
 Checks
 ------

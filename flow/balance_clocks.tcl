@@ -1,28 +1,151 @@
-# apb_pclk tree delayed to the mean arrival of the clk tree
-# the APB registers have a small tree of their own, some 300 ps earlier than
-# the clk registers; in shift both pins take one tester clock, and the paths
-# from the APB registers into the clk registers then need that much hold
-# delay, which repair put on pins that carry functional clk paths as well.
-# The functional mode times apb_pclk apart from clk and budgets its ports from
-# its own mean arrival, so the delay costs it nothing.
-set corner slow
-set step_cell BUFx4_ASAP7_75t_L
-set clk_mean [mean_clock_arrival clk $corner]
-set apb_mean [mean_clock_arrival apb_pclk $corner]
-puts [format "mean arrival at %s: clk %.1f ps, apb_pclk %.1f ps" $corner $clk_mean $apb_mean]
+set block [ord::get_db_block]
+set pad_master BUFx4_ASAP7_75t_SL
+set balance_window 20.0
+set balance_tolerance 8.0
 
-set port_box [[lindex [[[ord::get_db_block] findBTerm apb_pclk] getBPins] 0] getBBox]
-set step_x [ord::dbu_to_microns [$port_box xMin]]
-set step_y [ord::dbu_to_microns [expr {[$port_box yMin] + [ord::microns_to_dbu 3.0]}]]
-set steps 0
-while { $clk_mean - $apb_mean > 15.0 } {
-  if { $steps == 40 } {
-    utl::error FLW 960 "apb_pclk still [format %.1f [expr {$clk_mean - $apb_mean}]] ps early after 40 buffers"
-  }
-  insert_buffer -buffer_cell $step_cell -net apb_pclk -location [list $step_x $step_y] \
-    -buffer_name apb_clock_delay_$steps -net_name apb_clock_delay_$steps
-  incr steps
-  estimate_parasitics -placement
-  set apb_mean [mean_clock_arrival apb_pclk $corner]
+# late arrival at SS of every flop clock pin of both clocks, by instance, on
+# placement parasitics after the tree and on global routes after routing
+if { ![info exists clock_parasitics] } {
+  set clock_parasitics -placement
+  set pad_prefix clock_pad
 }
-puts [format "apb_pclk delayed by %d buffers to a mean arrival of %.1f ps" $steps $apb_mean]
+proc flop_arrivals {} {
+  estimate_parasitics $::clock_parasitics
+  set arrivals {}
+  foreach clock {clk apb_pclk} {
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      if { ![[$inst getMaster] isBlock] } {
+        dict set arrivals [$inst getName] [get_property $pin arrival_max_rise]
+      }
+    }
+  }
+  return $arrivals
+}
+
+# the flops below a clock net, through buffers, inverters and clock gates
+proc flops_below { net } {
+  set flops {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [dict exists $::arrivals [$inst getName]] } {
+      lappend flops [$inst getName]
+    } elseif { [string match BUF* $master] || [string match INV* $master] || [string match ICG* $master] } {
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+          lappend flops {*}[flops_below [$output getNet]]
+        }
+      }
+    }
+  }
+  return $flops
+}
+
+# pad buffers go in front of the cell that drives the subtree, so that each
+# drives one cell input and its delay does not depend on the subtree's load
+proc pad_input { inst count } {
+  set block [ord::get_db_block]
+  set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+  set parent [$input getNet]
+  lassign [$inst getLocation] x y
+  set master [[ord::get_db] findMaster $::pad_master]
+  for { set step 0 } { $step < $count } { incr step } {
+    set name ${::pad_prefix}_$::pads
+    set pad [odb::dbInst_create $block $master $name]
+    $pad setLocation $x $y
+    $pad setPlacementStatus PLACED
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    $input disconnect
+    [$pad findITerm A] connect $parent
+    [$pad findITerm Y] connect $net
+    $input connect $net
+    set parent $net
+    incr ::pads
+  }
+}
+
+# from the root down, a subtree whose latest flop is early by more than the
+# tolerance is delayed as a whole at its top net; otherwise its branches are
+# looked at in turn, so that delay goes in as few places as possible
+proc pad_subtree { net target } {
+  set flops [flops_below $net]
+  if { ![llength $flops] } {
+    return
+  }
+  set late [tcl::mathfunc::max {*}[lmap flop $flops { dict get $::arrivals $flop }]]
+  set early [expr {$target - $late}]
+  if { $early > $::balance_tolerance } {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver ne "" } {
+      pad_input $driver [expr {max(1, int($early / $::pad_delay))}]
+      return
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match BUF* $master] || [string match INV* $master] || [string match ICG* $master] } {
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+          pad_subtree [$output getNet] $target
+        }
+      }
+    }
+  }
+}
+
+proc report_spread { label } {
+  estimate_parasitics $::clock_parasitics
+  foreach clock {clk apb_pclk} {
+    set values {}
+    foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+      if { ![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] } {
+        lappend values [get_property $pin arrival_max_rise]
+      }
+    }
+    set sorted [lsort -real $values]
+    puts [format "clock balance %s: %s flops %.1f to %.1f ps, mean %.1f ps" $label $clock \
+      [lindex $sorted 0] [lindex $sorted end] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+  }
+}
+
+# both trees are brought into one window below the latest clk flop, the APB
+# tree too, since shift clocks both pins from one tester clock; a pad is taken
+# at its smallest delay, so that rounds approach the window from below
+set pad_delay 18.0
+set pads 0
+set arrivals [flop_arrivals]
+report_spread before
+set target [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - $balance_window}]
+for { set round 0 } { $round < 4 } { incr round } {
+  set before $pads
+  if { $clock_parasitics eq "-global_routing" } {
+    global_route -start_incremental
+  }
+  foreach port {clk apb_pclk} {
+    pad_subtree [[$block findBTerm $port] getNet] $target
+  }
+  if { $clock_parasitics eq "-global_routing" } {
+    detailed_placement
+    global_route -end_incremental
+  }
+  puts [format "clock balance round %d: target %.1f ps, %d pad buffers" $round $target [expr {$pads - $before}]]
+  if { $pads == $before } {
+    break
+  }
+  set arrivals [flop_arrivals]
+}
+report_spread after

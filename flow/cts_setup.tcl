@@ -1,8 +1,8 @@
 set block [ord::get_db_block]
 
-# the memories' clock pins join the register tree after it is built; the tree
-# builder would otherwise balance them as macros behind delay buffers
-set ::memory_clock_pins {}
+# the memories' clock pins join the tree after it is built; the tree builder
+# would otherwise balance them as macros behind delay buffers
+set memories 0
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
     continue
@@ -12,13 +12,13 @@ foreach inst [$block getInsts] {
   if { $net eq "NULL" } {
     utl::error FLW 940 "memory [$inst getName] has no clock"
   }
-  lappend ::memory_clock_pins [list $pin [$net getName]]
   $pin disconnect
+  incr memories
 }
-puts "memory clock pins taken off the tree: [llength $::memory_clock_pins]"
+puts "memory clock pins taken off the tree: $memories"
 
-# each clock gate drives its lane of flops without a tree below it
-set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+# clock gates in SLVT at x4, each the root of its lane's subtree
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
 set gates 0
 foreach inst [$block getInsts] {
   if { [string match ICGx1_* [[$inst getMaster] getName]] } {
@@ -26,7 +26,11 @@ foreach inst [$block getInsts] {
     incr gates
   }
 }
-puts "clock gates sized to ICGx4: $gates"
+puts "clock gates sized to SLVT ICGx4: $gates"
 
-# clock wires are estimated on M5, not at the platform's 51 ohm/um
-set_wire_rc -clock -layer M5
+# clock wires are estimated on M6, where the trunk and the upper tree are routed
+set_wire_rc -clock -layer M6
+
+# the trunk script keeps its regions and taps for the steps after the tree, so
+# it runs at global level rather than in the hook's procedure
+uplevel #0 [list source [file join [file dirname [info script]] clock_trunk.tcl]]

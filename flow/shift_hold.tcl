@@ -1,15 +1,15 @@
-# in shift both clock pins take one tester clock, so the paths between the two
-# trees (into the request synchronizer, and from the reset pins that test_mode
-# passes straight to the flops) are timed against each other; their hold
-# delay is added here, since the flow repairs in the functional mode alone
+# scan inputs get their hold delay here, in the shift mode, since the
+# functional repair leaves them alone; a chain hop inside one clock leaf needs
+# only the small margin of the scan row. In shift both clock pins take one
+# tester clock, so the paths between the two trees are timed here as well
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/4_1_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
+source $::env(LAYER_PARASITICS_FILE)
+set_wire_rc -clock -layer M6
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 
@@ -17,10 +17,10 @@ puts "shift hold before repair"
 report_worst_slack -min
 report_checks -path_delay min -group_path_count 5 -format end
 
-if { ![info exists ::env(HOLD_SLACK_MARGIN)] } {
-  utl::error FLW 950 "HOLD_SLACK_MARGIN is not set"
+if { ![info exists ::env(SCAN_HOLD_MARGIN)] || $::env(SCAN_HOLD_MARGIN) eq "" } {
+  utl::error FLW 950 "SCAN_HOLD_MARGIN is not set"
 }
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 5
+repair_timing -hold -hold_margin $::env(SCAN_HOLD_MARGIN) -max_buffer_percent 5
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -112,11 +112,85 @@ if {[llength $offsets]} {
   puts "  early offset against their own hierarchy [ps [tcl::mathfunc::min {*}$offsets]] to [ps [tcl::mathfunc::max {*}$offsets]] ps"
 }
 
-# apb_pclk, reported only
+# apb_pclk, under the same limits
 lassign [clock_arrivals apb_pclk] apb_flops apb_memories
 lassign [spread $apb_flops] latest first earliest
-puts "apb_pclk flip-flop clock pins [llength $apb_flops], not limited"
-puts "  latest [ps [lindex $latest 1]] ps, first [ps [lindex $first 1]] ps, skew [ps [expr {[lindex $latest 1] - [lindex $first 1]}]] ps"
+set apb_insertion [lindex $latest 1]
+set apb_skew [expr {$apb_insertion - [lindex $first 1]}]
+puts "apb_pclk flip-flop clock pins [llength $apb_flops]"
+puts "  latest   [ps $apb_insertion] ps at [get_full_name [lindex $latest 0]]"
+puts "  first    [ps [lindex $first 1]] ps at [get_full_name [lindex $first 0]]"
+report [expr {$apb_insertion <= $insertion_limit}] apb_clock_insertion \
+  "latest apb_pclk arrival at a flip-flop [ps $apb_insertion] ps, limit $insertion_limit ps"
+report [expr {$apb_skew <= $skew_limit}] apb_clock_skew \
+  "latest less first apb_pclk arrival over the flip-flops, late arrivals, [ps $apb_skew] ps, limit $skew_limit ps"
+
+# insertion by segment: pin to the trunk tap's output, tap to the clock gate's
+# input, the gate, and gate to flop (tap to flop where no gate lies between)
+proc pin_of { cell name } {
+  foreach pin [get_pins -of_objects $cell] {
+    if { [get_property $pin lib_pin_name] eq $name } {
+      return $pin
+    }
+  }
+  error "no pin $name on [get_full_name $cell]"
+}
+
+# the clock path of a flop, walked back from its clock pin to the port
+proc clock_path { flop_pin } {
+  set path {}
+  set pin $flop_pin
+  while { 1 } {
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net eq "" } {
+      break
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if { $driver eq "" } {
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    set input ""
+    foreach candidate [get_pins -of_objects $cell -filter "direction == input"] {
+      if { [get_property $candidate lib_pin_name] in {A CLK} } {
+        set input $candidate
+      }
+    }
+    if { $input eq "" } {
+      break
+    }
+    set path [linsert $path 0 [list $cell $input $driver]]
+    set pin $input
+  }
+  return $path
+}
+
+proc segments { flop_pin } {
+  set tap ""
+  set gate ""
+  foreach step [clock_path $flop_pin] {
+    lassign $step cell input output
+    if { [string match clock_tap_* [get_full_name $cell]] } {
+      set tap [get_property $output arrival_max_rise]
+    } elseif { [string match ICG* [get_property $cell ref_name]] } {
+      set gate [list [get_property $input arrival_max_rise] [get_property $output arrival_max_rise]]
+    }
+  }
+  set flop [get_property $flop_pin arrival_max_rise]
+  if { $tap eq "" } {
+    return [format "no trunk tap, %s ps in all" [ps $flop]]
+  }
+  if { $gate eq "" } {
+    return [format "pin to tap %s, tap to flop %s ps" [ps $tap] [ps [expr {$flop - $tap}]]]
+  }
+  lassign $gate gate_in gate_out
+  return [format "pin to tap %s, tap to gate %s, gate %s, gate to flop %s ps" [ps $tap] \
+    [ps [expr {$gate_in - $tap}]] [ps [expr {$gate_out - $gate_in}]] [ps [expr {$flop - $gate_out}]]]
+}
+
+lassign [spread $flops] latest first earliest
+puts "clk segments at the latest flip-flop: [segments [lindex $latest 0]]"
+puts "clk segments at the first flip-flop: [segments [lindex $first 0]]"
 
 puts [expr {[llength $failures] ? "FAIL clock-check: [join $failures {, }]" : "PASS clock-check"}]
 exit [expr {[llength $failures] ? 1 : 0}]

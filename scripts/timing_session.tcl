@@ -34,12 +34,12 @@ set ::clock_tree_built $clock_tree_built
 read_sdc $::env(FUNC_SDC_FILE)
 
 # parasitics, after the constraints so that their loads are in place
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow set_rc.tcl]
 switch $parasitics {
   placement {
     # clock wires as the flow estimates them once its tree is built
     if {$clock_tree_built} {
-      set_wire_rc -clock -layer M5
+      set_wire_rc -clock -layer M6
     }
     estimate_parasitics -placement
   }

@@ -163,3 +163,12 @@ foreach {launch capture} {clk apb_pclk apb_pclk clk} {
     set_max_delay -ignore_clock_latency $clk_period -from [get_clocks $launch] -to $crossing
     set_false_path -hold -from [get_clocks $launch] -to $crossing
 }
+
+# scan inputs
+# the scan flop's Liberty gives SI one hold check without a condition beside the two that need SE
+# high, and case analysis leaves that one in place. With scan_en held at 0 the flop takes D, so
+# SI hold guards no data in this mode. It is signed off in the shift mode, where SE is 1.
+set scan_flop_inputs [concat [scan_inputs_clocked_by clk] [scan_inputs_clocked_by apb_pclk]]
+if {[llength $scan_flop_inputs]} {
+    set_false_path -hold -to $scan_flop_inputs
+}

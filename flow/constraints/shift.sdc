@@ -19,6 +19,24 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# data inputs of the scan flops
+# the Liberty gives D one hold check without a condition beside the two that need SE low, and
+# case analysis leaves that one in place. With scan_en held at 1 every scan flop takes SI, so D
+# hold guards no data while shifting. It is signed off in the func mode, where SE is 0.
+set data_inputs {}
+foreach register [all_registers -cells] {
+    if {[string match SDFH* [get_property $register ref_name]]} {
+        foreach pin [get_pins -of_objects $register -filter "direction == input"] {
+            if {[get_property $pin lib_pin_name] eq "D"} {
+                lappend data_inputs $pin
+            }
+        }
+    }
+}
+if {[llength $data_inputs]} {
+    set_false_path -hold -to $data_inputs
+}
+
 # derates
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

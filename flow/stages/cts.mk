@@ -6,7 +6,7 @@
 # from the root down to half the tree's depth
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_setup.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-                  -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L \
+                  -buf_list BUFx12f_ASAP7_75t_SL -root_buf BUFx16f_ASAP7_75t_SL \
                   -apply_ndr half
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl

@@ -1,0 +1,157 @@
+set block [ord::get_db_block]
+set chain_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+set memory_offset 15.0
+
+# mean late arrival at SS over the flops of the nearest level of hierarchy
+# above the memory that holds any (its bank slice or the FIFO)
+proc writer_arrival { memory_name } {
+  set levels [split $memory_name .]
+  for { set depth [expr {[llength $levels] - 1}] } { $depth > 0 } { incr depth -1 } {
+    set prefix "[join [lrange $levels 0 [expr {$depth - 1}]] .]."
+    set arrivals {}
+    foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      if { [string equal -length [string length $prefix] $prefix [$inst getName]] &&
+           ![[$inst getMaster] isBlock] } {
+        lappend arrivals [get_property $pin arrival_max_rise]
+      }
+    }
+    if { [llength $arrivals] } {
+      return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    }
+  }
+  utl::error FLW 942 "no flops above $memory_name"
+}
+
+proc memory_clock_pin { memory } {
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    if { [[sta::sta_to_db_pin $pin] getInst] eq $memory } {
+      return $pin
+    }
+  }
+  utl::error FLW 943 "no clk pin at [$memory getName]"
+}
+
+# each memory is clocked from the nearest trunk tap, the one of the channel
+# that it faces, through a chain of buffers beside its clock pin, cut to
+# arrive a set time before the flops that write it; the chains are sized
+# together, one estimate a round
+set taps {}
+foreach inst [$block getInsts] {
+  if { [string match clock_tap_* [$inst getName]] } {
+    lappend taps $inst
+  }
+}
+set memories {}
+foreach memory [$block getInsts] {
+  if { ![[$memory getMaster] isBlock] } {
+    continue
+  }
+  set pin [$memory findITerm clk]
+  if { [$pin getNet] ne "NULL" } {
+    utl::error FLW 944 "[$memory getName] is clocked already"
+  }
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set tap ""
+  foreach candidate $taps {
+    lassign [$candidate getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if { $tap eq "" || $distance < $tap_distance } {
+      set tap $candidate
+      set tap_distance $distance
+    }
+  }
+  if { $tap eq "" } {
+    utl::error FLW 941 "no clock tap for [$memory getName]"
+  }
+  dict set memories [$memory getName] [list $memory $tap]
+}
+
+proc set_chain { memory tap length } {
+  set block [ord::get_db_block]
+  set pin [$memory findITerm clk]
+  set prefix [string map {. _ \\ {} [ _ ] _} [$memory getName]]_clock
+  for { set stage 0 } { [set old [$block findInst ${prefix}_$stage]] ne "NULL" } { incr stage } {
+    set net [[$old findITerm Y] getNet]
+    odb::dbInst_destroy $old
+    odb::dbNet_destroy $net
+  }
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set driver_net [[$tap findITerm Y] getNet]
+  for { set stage 0 } { $stage < $length } { incr stage } {
+    set buffer [odb::dbInst_create $block $::chain_master ${prefix}_$stage]
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${prefix}_$stage]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $driver_net
+    [$buffer findITerm Y] connect $net
+    set driver_net $net
+  }
+  $pin connect $driver_net
+}
+
+estimate_parasitics -placement
+set targets {}
+dict for {name entry} $memories {
+  dict set targets $name [expr {[writer_arrival $name] - $memory_offset}]
+}
+set chain_step 22.0
+set lengths {}
+dict for {name entry} $memories {
+  dict set lengths $name 1
+  set_chain {*}$entry 1
+}
+for { set round 0 } { $round < 4 } { incr round } {
+  estimate_parasitics -placement
+  set changed 0
+  dict for {name entry} $memories {
+    set arrival [get_property [memory_clock_pin [lindex $entry 0]] arrival_max_rise]
+    set steps [expr {int(round(([dict get $targets $name] - $arrival) / $chain_step))}]
+    set length [expr {max(1, [dict get $lengths $name] + $steps)}]
+    if { $length != [dict get $lengths $name] } {
+      dict set lengths $name $length
+      set_chain {*}$entry $length
+      incr changed
+    }
+  }
+  if { !$changed } {
+    break
+  }
+}
+# the last buffer of a chain outside the window is sized for a finer step
+proc offset_of { name } {
+  set memory [lindex [dict get $::memories $name] 0]
+  return [expr {[dict get $::targets $name] + $::memory_offset -
+    [get_property [memory_clock_pin $memory] arrival_max_rise]}]
+}
+estimate_parasitics -placement
+foreach size {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL} {
+  set trials {}
+  dict for {name entry} $memories {
+    set offset [offset_of $name]
+    if { abs($offset - $memory_offset) > 5.0 } {
+      set prefix [string map {. _ \\ {} [ _ ] _} $name]_clock
+      set last [$block findInst ${prefix}_[expr {[dict get $lengths $name] - 1}]]
+      dict set trials $name [list $last [$last getMaster] $offset]
+      $last swapMaster [[ord::get_db] findMaster $size]
+    }
+  }
+  if { ![dict size $trials] } {
+    break
+  }
+  estimate_parasitics -placement
+  dict for {name trial} $trials {
+    lassign $trial last master offset
+    if { abs([offset_of $name] - $memory_offset) > abs($offset - $memory_offset) } {
+      $last swapMaster $master
+    }
+  }
+}
+estimate_parasitics -placement
+dict for {name entry} $memories {
+  lassign $entry memory tap
+  set arrival [get_property [memory_clock_pin $memory] arrival_max_rise]
+  puts [format "memory %s clock from %s through %d buffers: %.1f ps, %.1f ps before its writers" \
+    $name [$tap getName] [dict get $lengths $name] $arrival [expr {[dict get $targets $name] + $memory_offset - $arrival}]]
+}
