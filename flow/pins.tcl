@@ -22,9 +22,11 @@ foreach group $floorplan_pins {
 }
 
 # clock at the south-west corner
+# one track wide, because the kit forbids an M5 width that is an even multiple
+# of the 24 nm minimum
 lassign $floorplan_clock_pin clock_port clock_x clock_y
 place_pin -pin_name $clock_port -layer M5 -location [list $clock_x $clock_y] \
-  -pin_size {0.048 0.192} -force_to_die_boundary
+  -pin_size {0.024 0.192} -force_to_die_boundary
 lappend assigned $clock_port
 
 foreach bterm [[ord::get_db_block] getBTerms] {

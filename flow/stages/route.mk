@@ -2,6 +2,13 @@
 # clock nets on M4 to M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/global_route_setup.tcl
 
+# slews after detailed routing and extraction came out 1.2 to 1.7 times their
+# global-route estimate on the nets nearest the 320 ps Liberty limit, so the
+# hook repairs slew again with a margin of 30%. SLEW_MARGIN is not used, since
+# placement reads it too
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_global_route.tcl
+export ROUTE_SLEW_MARGIN = 30
+
 # finishing
 # the fakeram views have no layout, so the merged GDS holds their outlines only
 export GDS_ALLOW_EMPTY = fakeram7_.*
