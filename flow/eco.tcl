@@ -1,87 +1,227 @@
-# hold repair on the routed block, in the mode whose constraints ECO_SDC_FILE
-# gives, with extracted parasitics at both corners
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(LAYER_PARASITICS_FILE)
 source [file join [file dirname [info script]] final_setup.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
-set block [ord::get_db_block]
 
-proc extract_and_report { label } {
+set block [ord::get_db_block]
+set mode [file rootname [file tail $::env(ECO_SDC_FILE)]]
+set margin $::env(HOLD_SLACK_MARGIN)
+set stem [file rootname $::env(ECO_INPUT)]
+
+# extraction for both corners
+# with two corners loaded, extract_parasitics alone gave a hold slack of
+# -55.5 ps where sign-off had -2.9 ps; written out and read back for each
+# corner, as the final report does, it gave -2.9 ps
+proc extract_for_corners {} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  puts "$label"
-  report_worst_slack -max
-  report_worst_slack -min
-  report_tns
+  set spef $::env(OBJECTS_DIR)/$::stem.$::mode.spef
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc worst_slack { corner delay } {
+  set worst 1e30
+  foreach path [find_timing_paths -scenes $corner -path_delay $delay -group_path_count 1] {
+    set worst [expr {min($worst, [get_property $path slack])}]
+  }
+  return $worst
+}
+
+proc hold_misses {} {
+  set ends {}
+  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 \
+                  -endpoint_path_count 1] {
+    dict set ends [get_full_name [get_property $path endpoint]] 1
+  }
+  return [dict size $ends]
+}
+
+proc report_mode { label } {
+  set figures {}
+  foreach delay {max min} name {setup hold} {
+    set corners {}
+    foreach corner $::env(CORNERS) {
+      lappend corners [format "%s %.1f ps" $corner [worst_slack $corner $delay]]
+    }
+    lappend figures "$name [join $corners {, }]"
+  }
+  puts "eco $::mode $label: [join $figures {; }]; [hold_misses] hold misses"
+  report_tns -max
+  report_tns -min
   report_checks -path_delay min -group_path_count 5 -format end
 }
-extract_and_report "before the change"
 
-# the cells in place, so that only new and resized cells move
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getMaster] {*}[$inst getLocation]]
-}
-remove_fillers
-source $::env(FASTROUTE_TCL)
-source [file join [file dirname [info script]] global_route_setup.tcl]
-global_route -start_incremental
-
-if { ![info exists ::env(HOLD_SLACK_MARGIN)] } {
-  utl::error FLW 951 "HOLD_SLACK_MARGIN is not set"
-}
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 2
-
-foreach inst [$block getInsts] {
-  if { [dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
+proc hold_slack {} {
+  set worst 1e30
+  foreach corner $::env(CORNERS) {
+    set worst [expr {min($worst, [worst_slack $corner min])}]
   }
+  return $worst
 }
-detailed_placement
-foreach inst [$block getInsts] {
-  if { [$inst getPlacementStatus] eq "LOCKED" && [dict exists $before [$inst getName]] } {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement
 
-# new, resized or moved cells take their nets' wires with them
-set changed_nets {}
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $before $name] &&
-       [dict get $before $name] eq [list [$inst getMaster] {*}[$inst getLocation]] } {
-    continue
+extract_for_corners
+report_mode $::env(ECO_INPUT)
+
+if { [info exists ::env(ECO_OUTPUT)] && [hold_slack] < $margin } {
+  # nets that an earlier round found short of setup slack in its own mode
+  # keep their delay; a hold buffer that mends a miss at FF delays about twice
+  # as much at SS (1.8 from the Liberty, and the derates), so a net is held
+  # when its slack is under twice the deficit of this round
+  set held {}
+  if { [info exists ::env(ECO_SLACKS_IN)] } {
+    set reserve [expr {2.0 * ($margin - [hold_slack])}]
+    set slacks [open $::env(OBJECTS_DIR)/$::env(ECO_SLACKS_IN)]
+    while { [gets $slacks line] >= 0 } {
+      lassign $line name slack
+      set net [$block findNet $name]
+      if { $slack < $reserve && $net ne "NULL" && ![$net isDoNotTouch] } {
+        $net setDoNotTouch 1
+        lappend held $net
+      }
+    }
+    close $slacks
+    puts [format "eco %s: %d nets held, with less than %.1f ps of setup slack in %s" \
+      $mode [llength $held] $reserve $::env(ECO_SLACKS_IN)]
   }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
-      dict set changed_nets [$net getName] $net
+
+  # cells as they stand, so that only new and resized cells move
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  remove_fillers
+  source $::env(FASTROUTE_TCL)
+  source [file join [file dirname [info script]] global_route_setup.tcl]
+  global_route -start_incremental
+
+  repair_timing -hold -hold_margin $margin -max_buffer_percent 2 -verbose
+
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+
+  # legalization
+  set status {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $before $name]
+         && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+         && [$inst getPlacementStatus] ni {FIXED LOCKED COVER} } {
+      dict set status $name [$inst getPlacementStatus]
+      $inst setPlacementStatus LOCKED
     }
   }
-}
-dict for {name net} $changed_nets {
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
+  detailed_placement
+  dict for {name placement} $status {
+    [$block findInst $name] setPlacementStatus $placement
   }
-}
-puts "eco: $changed cells new, resized or moved, [dict size $changed_nets] nets to route again"
+  check_placement
 
-global_route -end_incremental -allow_congestion
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-if { ![design_is_routed] } {
-  utl::error FLW 952 "the change left nets unrouted"
+  # new, resized or moved cells take their nets' wires with them
+  set changed_nets {}
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [dict exists $before $name] &&
+         [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]] } {
+      continue
+    }
+    lappend changed $inst
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
+        dict set changed_nets [$net getName] $net
+      }
+    }
+  }
+  set largest 0
+  dict for {name net} $changed_nets {
+    set largest [expr {max($largest, [llength [$net getITerms]])}]
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco $mode: [llength $changed] cells new, resized or moved, [dict size $changed_nets] nets to route again, the largest with $largest pins"
+  foreach inst $changed {
+    set name [$inst getName]
+    if { [dict exists $before $name] } {
+      puts "eco $mode: [lindex [dict get $before $name] 0] to [[$inst getMaster] getName] at $name"
+    }
+  }
+
+  global_route -end_incremental -allow_congestion
+
+  # filler before detailed routing, as in the flow's route stage
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+
+  # a routed block can stop detailed routing with DRT-1231 on pins of nets that
+  # the change did not touch; those nets lose their wires too and the router
+  # runs again
+  if { [llength $changed] } {
+    for { set attempt 1 } { 1 } { incr attempt } {
+      utl::teeStringBegin
+      set failed [catch {
+        detailed_route -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -verbose 1
+      } message]
+      set router_log [utl::teeStringEnd]
+      if { !$failed } {
+        break
+      }
+      set pins [regexp -all -inline {Pin (\S+) does not have access point} $router_log]
+      if { $attempt > 2 || ![llength $pins] } {
+        error $message
+      }
+      foreach {line pin} $pins {
+        set iterm [$block findITerm $pin]
+        if { $iterm eq "NULL" } {
+          set iterm [$block findITerm [string map {[ \\[ ] \\]} $pin]]
+        }
+        if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+          error "eco $mode: no net at $pin, which has no access point"
+        }
+        set wire [[$iterm getNet] getWire]
+        if { $wire ne "NULL" } {
+          odb::dbWire_destroy $wire
+        }
+        puts "eco $mode: wires of [[$iterm getNet] getName] removed for $pin"
+      }
+    }
+    set violations [drt::detailed_route_num_drvs]
+    if { $violations > 0 } {
+      utl::error FLW 953 "eco $mode: detailed routing ended with $violations violations"
+    }
+  }
+  if { ![design_is_routed] } {
+    utl::error FLW 952 "eco $mode: the change left nets unrouted"
+  }
+
+  extract_for_corners
+  report_mode "after the change"
 }
 
-extract_and_report "after the change"
-orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+# setup slack of each net in this mode, for the rounds after this one
+if { [info exists ::env(ECO_SLACKS_OUT)] } {
+  set slacks [open $::env(OBJECTS_DIR)/$::env(ECO_SLACKS_OUT) w]
+  foreach pin [get_pins -hierarchical * -filter "direction == output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if { $net eq "" || $net eq "NULL" || [catch {get_property $pin slack_max} slack] || $slack eq "" } {
+      continue
+    }
+    puts $slacks "[[sta::sta_to_db_net $net] getName] $slack"
+  }
+  close $slacks
+}
+
+if { [info exists ::env(ECO_OUTPUT)] } {
+  write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
+}

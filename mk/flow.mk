@@ -37,14 +37,18 @@ FLOW_SETTINGS = $(NUM_BANKS) $(FLOW_DONT_USE) $(FUNC_SDC_FILE) $(FLOW_SDC_FILE) 
 FLOW_SYNTH_INPUTS = $(FLOW_CONFIG) flow/stages/synth.mk flow/cells/clock_gate.sv $(FUNC_SDC_FILE) $(FLOW_SDC_FILE) $(RTL_FILE_LIST) \
 	$(shell cat $(RTL_FILE_LIST) 2>/dev/null)
 FLOW_FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth flow/stages/floorplan.mk flow/floorplan.py flow/floorplan.tcl flow/pins.tcl \
-	flow/scan_replace.tcl flow/pdn.tcl $(wildcard tech/margins.csv)
+	flow/scan_replace.tcl flow/pdn.tcl $(wildcard tech/margins.csv) flow/set_rc.tcl tech/rc.csv
 FLOW_GLOBAL_PLACE_INPUTS = $(FLOW_STAMPS)/floorplan flow/stages/place.mk flow/pins.tcl flow/scan_stitch.tcl flow/connect_supply.tcl
 FLOW_PLACE_INPUTS = $(FLOW_STAMPS)/global_place flow/report_place.tcl
-FLOW_CTS_INPUTS = $(FLOW_STAMPS)/place flow/stages/cts.mk tech/margins.csv flow/cts_setup.tcl flow/post_cts.tcl flow/balance_clocks.tcl \
+FLOW_CTS_INPUTS = $(FLOW_STAMPS)/place flow/stages/cts.mk tech/margins.csv flow/cts_setup.tcl flow/clock_trunk.tcl flow/post_cts.tcl \
+	flow/balance_clocks.tcl flow/memory_clocks.tcl flow/scan_order.tcl \
 	flow/shift_hold.tcl $(SHIFT_SDC_FILE)
-FLOW_GLOBAL_ROUTE_INPUTS = $(FLOW_STAMPS)/cts flow/stages/route.mk flow/global_route_setup.tcl
+FLOW_GLOBAL_ROUTE_INPUTS = $(FLOW_STAMPS)/cts flow/stages/route.mk flow/global_route_setup.tcl flow/post_global_route.tcl \
+	flow/balance_clocks.tcl tech/global_route.csv
 FLOW_ROUTE_INPUTS = $(FLOW_STAMPS)/global_route flow/pre_detail_route.tcl flow/post_detail_route.tcl
-FLOW_FINAL_INPUTS = $(FLOW_STAMPS)/route flow/final_setup.tcl flow/final_timing.tcl
+FLOW_ECO_INPUTS = $(FLOW_STAMPS)/route flow/eco.tcl flow/final_setup.tcl flow/global_route_setup.tcl \
+	$(FUNC_SDC_FILE) $(SHIFT_SDC_FILE)
+FLOW_FINAL_INPUTS = $(FLOW_STAMPS)/eco flow/final_setup.tcl flow/final_timing.tcl
 
 # $(call flow_stage,name,inputs,output,command) runs the command only when the
 # inputs' content differs from the stamp, since ORFS's own rules go by file dates
@@ -82,7 +86,7 @@ margin = $(shell awk -F, '$$1 == "$(1)" {print $$$(2)}' tech/margins.csv)
 stage_margins = SETUP_SLACK_MARGIN=$(call margin,$(1),2) HOLD_SLACK_MARGIN=$(call margin,$(1),3)
 
 FLOW_CTS_COMMAND = $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(call stage_margins,cts) do-4_1_cts && \
-	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(call stage_margins,cts) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl \
+	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" SCAN_HOLD_MARGIN=$(call margin,scan_shift,3) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl \
 		RUN_LOG_NAME_STEM=4_2_shift_hold && \
 	$(ORFS) do-4_cts
 
@@ -92,7 +96,27 @@ FLOW_GLOBAL_ROUTE_COMMAND = $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(call sta
 # takes 14 threads; the count stays fixed, since the router's result follows it
 FLOW_ROUTE_COMMAND = $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" NUM_CORES=14 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-FLOW_FINAL_COMMAND = $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+# hold repair on the routed block, a round for each mode at both corners. The
+# functional round writes each net's setup slack, the shift round leaves alone
+# the nets short of it, and a last session times the functional mode again.
+# Detailed routing in each round takes 6 threads, fixed, since the router's
+# result follows the count. Its memory does not: at 6 threads it reached 33 GB
+# a fifth of the way through its first pass, so the stage needs the machine
+# nearly to itself
+eco_round = $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" NUM_CORES=6 HOLD_SLACK_MARGIN=5 $(1) \
+	run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(2)
+
+FLOW_ECO_COMMAND = \
+	$(call eco_round,ECO_SDC_FILE=$(FUNC_SDC_FILE) ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco_func.odb \
+		ECO_SLACKS_OUT=5_4_eco_func_setup.txt,func) && \
+	$(call eco_round,ECO_SDC_FILE=$(SHIFT_SDC_FILE) ECO_INPUT=5_4_eco_func.odb ECO_OUTPUT=5_4_eco.odb \
+		ECO_SLACKS_IN=5_4_eco_func_setup.txt,shift) && \
+	$(call eco_round,ECO_SDC_FILE=$(FUNC_SDC_FILE) ECO_INPUT=5_4_eco.odb,check)
+
+# ORFS's fill step reads 5_route.odb, so the ECO's database goes in its place;
+# the router's own database stays in 5_3_fillcell.odb, which the ECO reads
+FLOW_FINAL_COMMAND = cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb && \
+	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 .PHONY: synth floorplan global-place place cts global-route route eco final final-picture handoff ci-place placed-odb flow-rtl-list
 
@@ -120,14 +144,11 @@ global-route: cts
 route: global-route
 	@$(call flow_stage,route,$(FLOW_ROUTE_INPUTS),$(FLOW_RESULTS)/5_route.odb,$(FLOW_ROUTE_COMMAND))
 
-final: route
-	@$(call flow_stage,final,$(FLOW_FINAL_INPUTS),$(FLOW_RESULTS)/6_final.gds,$(FLOW_FINAL_COMMAND))
-
-# hold repair on the routed block in the functional mode, written beside the
-# routed database; not yet part of the chain to GDS
 eco: route
-	@$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" NUM_CORES=14 HOLD_SLACK_MARGIN=5 ECO_SDC_FILE=$(FUNC_SDC_FILE) \
-		ECO_INPUT=5_route.odb ECO_OUTPUT=5_4_eco.odb run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	@$(call flow_stage,eco,$(FLOW_ECO_INPUTS),$(FLOW_RESULTS)/5_4_eco.odb,$(FLOW_ECO_COMMAND))
+
+final: eco
+	@$(call flow_stage,final,$(FLOW_FINAL_INPUTS),$(FLOW_RESULTS)/6_final.gds,$(FLOW_FINAL_COMMAND))
 
 # picture of the routed block for the record
 final-picture: final
@@ -146,19 +167,3 @@ ci-place: global-place
 
 placed-odb:
 	@echo $(FLOW_RESULTS)/3_3_place_gp.odb
-
-# hand-off views: GDS, abstract LEF, Liberty for each corner, netlist, SPEF and
-# the sign-off constraints of both modes; each Liberty view is written in a
-# session with its corner alone, since with both loaded the fast view takes the
-# slow clock-to-output
-HANDOFF = $(FLOW_BUILD)/../handoff
-handoff: final
-	@for corner in slow fast; do \
-		$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" CORNERS=$$corner do-generate_abstract \
-			> $(FLOW_BUILD)/handoff_$$corner.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/handoff_$$corner.log; exit 1; }; \
-	done
-	@mkdir -p $(HANDOFF)
-	cp $(foreach view,6_final.gds 6_final.v 6_final.spef parity_delta_engine.lef \
-		parity_delta_engine_slow.lib parity_delta_engine_fast.lib,$(FLOW_RESULTS)/$(view)) \
-		$(FUNC_SDC_FILE) flow/constraints/shift.sdc $(HANDOFF)/
-	@ls -l $(HANDOFF)
