@@ -979,9 +979,11 @@ window is 20 ps below the latest flop. The ``apb_pclk`` tree is brought into
 the same window, since in shift both pins take one tester clock and its
 registers exchange scan data with ``clk`` registers. The functional mode times
 ``apb_pclk`` apart from ``clk`` and counts its port budgets from its own mean
-arrival, so the delay costs it nothing there. Balancing runs once on placement
-parasitics after the tree and once more on the global routes
-(``flow/post_global_route.tcl``), each time only adding delay.
+arrival, so the delay costs it nothing there. Balancing runs on placement
+parasitics after the tree and only adds delay. A second pass on the global
+routes (placement estimates read the clock 20 to 30 ps early) stopped the
+resizer with EST-0104 (inconsistent parasitics state) after the pads went in,
+and is not part of the flow.
 
 SRAM clocks
 ~~~~~~~~~~~

@@ -3,14 +3,9 @@ set pad_master BUFx4_ASAP7_75t_SL
 set balance_window 20.0
 set balance_tolerance 8.0
 
-# late arrival at SS of every flop clock pin of both clocks, by instance, on
-# placement parasitics after the tree and on global routes after routing
-if { ![info exists clock_parasitics] } {
-  set clock_parasitics -placement
-  set pad_prefix clock_pad
-}
+# late arrival at SS of every flop clock pin of both clocks, by instance
 proc flop_arrivals {} {
-  estimate_parasitics $::clock_parasitics
+  estimate_parasitics -placement
   set arrivals {}
   foreach clock {clk apb_pclk} {
     foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
@@ -54,7 +49,7 @@ proc pad_input { inst count } {
   lassign [$inst getLocation] x y
   set master [[ord::get_db] findMaster $::pad_master]
   for { set step 0 } { $step < $count } { incr step } {
-    set name ${::pad_prefix}_$::pads
+    set name clock_pad_$::pads
     set pad [odb::dbInst_create $block $master $name]
     $pad setLocation $x $y
     $pad setPlacementStatus PLACED
@@ -108,7 +103,7 @@ proc pad_subtree { net target } {
 }
 
 proc report_spread { label } {
-  estimate_parasitics $::clock_parasitics
+  estimate_parasitics -placement
   foreach clock {clk apb_pclk} {
     set values {}
     foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
@@ -132,15 +127,8 @@ report_spread before
 set target [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - $balance_window}]
 for { set round 0 } { $round < 4 } { incr round } {
   set before $pads
-  if { $clock_parasitics eq "-global_routing" } {
-    global_route -start_incremental
-  }
   foreach port {clk apb_pclk} {
     pad_subtree [[$block findBTerm $port] getNet] $target
-  }
-  if { $clock_parasitics eq "-global_routing" } {
-    detailed_placement
-    global_route -end_incremental
   }
   puts [format "clock balance round %d: target %.1f ps, %d pad buffers" $round $target [expr {$pads - $before}]]
   if { $pads == $before } {

@@ -1,19 +1,19 @@
-# clock leaves brought back into their window on the global routes, each
-# round of pads routed before the next is timed
-set ::clock_parasitics -global_routing
-set ::pad_prefix clock_route_pad
-uplevel #0 [list source [file join [file dirname [info script]] balance_clocks.tcl]]
-
-# slew repair against the routing margin
+# slew repair against the routing margin, then timing once more for the cells
+# that it added; each as the flow's own repairs, on the global routes, with the
+# moved cells routed again after it
 estimate_parasitics -global_routing
-global_route -start_incremental
 repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -verbose
-
-# the pads move clock arrivals by a few ps, so timing is repaired once more
-repair_timing_helper
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_slew_repair.rpt
+
+estimate_parasitics -global_routing
+repair_timing_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_clock_repair.rpt
 global_connect
 write_guides $::env(RESULTS_DIR)/route.guide
 

@@ -44,7 +44,7 @@ FLOW_CTS_INPUTS = $(FLOW_STAMPS)/place flow/stages/cts.mk tech/margins.csv flow/
 	flow/balance_clocks.tcl flow/memory_clocks.tcl flow/scan_order.tcl \
 	flow/shift_hold.tcl $(SHIFT_SDC_FILE)
 FLOW_GLOBAL_ROUTE_INPUTS = $(FLOW_STAMPS)/cts flow/stages/route.mk flow/global_route_setup.tcl flow/post_global_route.tcl \
-	flow/balance_clocks.tcl tech/global_route.csv
+	tech/global_route.csv
 FLOW_ROUTE_INPUTS = $(FLOW_STAMPS)/global_route flow/pre_detail_route.tcl flow/post_detail_route.tcl
 FLOW_ECO_INPUTS = $(FLOW_STAMPS)/route flow/eco.tcl flow/final_setup.tcl flow/global_route_setup.tcl \
 	$(FUNC_SDC_FILE) $(SHIFT_SDC_FILE)
