@@ -814,3 +814,14 @@ from the committed constraints in an openroad session and lists no handling of
 conditional checks. It was not tested there, but the same timer gives the same
 result, so a functional-mode hold check on SI stays in sign-off unless the
 constraints remove it.
+
+The constraints remove them where the flop does not select the input. The
+cell's function is ``QN = !(SE ? SI : D)``, from its Liberty. In the ``func``
+mode ``scan_en`` is held at 0, and the gate netlist takes every scan flop's SE
+from ``scan_en`` alone (the flow's scan replacement ties no SE elsewhere), so
+QN does not depend on SI and no value or timing of SI can reach a register;
+the hold check at SI is dropped there. In the ``shift`` mode ``scan_en`` is 1
+and the same holds for D. Both exceptions are ``set_false_path -hold`` from
+the registers to the one input, so the checks from the ports stay, and each
+input is still checked for hold in the mode that selects it. The case where
+``scan_en`` changes is the ``func`` timing of the capture edge, which keeps D.

@@ -167,8 +167,9 @@ foreach {launch capture} {clk apb_pclk apb_pclk clk} {
 # scan inputs
 # the scan flop's Liberty gives SI one hold check without a condition beside the two that need SE
 # high, and case analysis leaves that one in place. With scan_en held at 0 the flop takes D, so
-# SI hold guards no data in this mode. It is signed off in the shift mode, where SE is 1.
+# SI hold guards no data in this mode (Technology, Scan flop timing checks). It is signed off
+# in the shift mode, where SE is 1; paths from the ports keep their check.
 set scan_flop_inputs [concat [scan_inputs_clocked_by clk] [scan_inputs_clocked_by apb_pclk]]
 if {[llength $scan_flop_inputs]} {
-    set_false_path -hold -to $scan_flop_inputs
+    set_false_path -hold -from [all_registers] -to $scan_flop_inputs
 }

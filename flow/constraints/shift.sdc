@@ -22,7 +22,8 @@ set_case_analysis 1 [get_ports test_mode]
 # data inputs of the scan flops
 # the Liberty gives D one hold check without a condition beside the two that need SE low, and
 # case analysis leaves that one in place. With scan_en held at 1 every scan flop takes SI, so D
-# hold guards no data while shifting. It is signed off in the func mode, where SE is 0.
+# hold guards no data while shifting (Technology, Scan flop timing checks). It is signed off
+# in the func mode, where SE is 0; paths from the ports keep their check.
 set data_inputs {}
 foreach register [all_registers -cells] {
     if {[string match SDFH* [get_property $register ref_name]]} {
@@ -34,7 +35,7 @@ foreach register [all_registers -cells] {
     }
 }
 if {[llength $data_inputs]} {
-    set_false_path -hold -to $data_inputs
+    set_false_path -hold -from [all_registers] -to $data_inputs
 }
 
 # derates
