@@ -328,3 +328,156 @@ port registers within 47 ps of the mean at every corner while they are within
 35 ps at SS, SRAM input setup and hold, the SRAM read data, the lockup
 latches, the reset synchronizers in shift, the APB port budgets, the
 functional crossings, and clock slew at TT with one or two buffer levels.
+
+The fourth change builds ``clk`` from a designed trunk to one tap in each sink
+region, lets the tree builder build below each tap and each clock gate,
+brings both clocks into one window by added delay, clocks each SRAM through
+its own buffer chain, stitches the scan chains again by clock leaf after the
+tree, and drops the hold check at SI in ``func`` and at D in ``shift``. It was
+reviewed against the requirements and the changed Clocking, Test and scan and
+Modes sections, with Floorplan, Sizes, Pins and Timing budget for context.
+The figures come from small OpenSTA 3.1.0 netlists on the NLDM Liberty of the
+kit (SS, TT and FF), not from the design's database. The wires are RC ladders
+with the per-layer RC of the kit. The model has a far path of 461 um through
+five SLVT ``BUFx24`` to the FIFO-row tap of the east pair column, a west tap
+behind ``BUFx4`` pads, trees of ``BUFx16f`` and ``BUFx12f`` with ``ICGx4``
+lanes of 32 ``SDFHx1``, and a padded ``apb_pclk`` tree, all balanced at SS as
+the Balancing section describes. Hold is taken with 5% derates and 8 ps of
+uncertainty, and in ``shift`` one 100 MHz clock drives both pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 10 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - T1
+     - The pin-to-tap budget of 180 ps assumes stages of 22 to 30 ps. With
+       their real loads and the slew after 130 to 150 um of wire, the five
+       ``BUFx24`` stages take 25, 38, 38, 31 and 34 ps at SS. The wire adds
+       59 ps (0.13 ps/um), so the segment is 225 ps on a route without
+       detours. The 183 um of west-tap branches on the west junction
+       account for 8 ps of it. The far gated flop is then at 341 ps with a
+       compact lane (55, 22 and 40 ps below the tap), 9 ps under the
+       limit, or 358 ps if the limit is read with the 5% late derate.
+       Balancing never delays the latest flop, so the 45 ps row for
+       balancing does not belong on the latest path. With the trial's 69
+       and 73.5 ps below the tap, the same trunk gives 389 ps.
+     - serious
+     - Open. Budget the trunk at about 225 ps and the rest of the latest
+       path at what is left, with no balancing row. Feed the west taps
+       from their own buffer at the root. State whether the limit includes
+       the late derate.
+     - own clock check (``make clock-check``), segment report
+   * - T2
+     - A ``BUFx4`` pad adds 25 ps (LVT) or 21 ps (SLVT) at SS, and about
+       28 ps in front of a ``BUFx24``, so the 4 ps tolerance of tap
+       balancing cannot be met in general. In the model, four pads leave
+       the west tap 7 ps early and a fifth makes it 18 ps late. If the
+       loop goes on to the fifth pad, the west gated flops move to
+       359 ps, over the 350 ps limit, and skew grows from 26 to 43 ps.
+     - serious
+     - Open. Stop at the last pad that leaves the tap early and let the
+       balancing below the taps take the remainder, or size the last pad
+       for a finer step as the SRAM chains do.
+     - own clock check, insertion at the tap inputs
+   * - T3
+     - With ``scan_en`` held at 1 by case analysis, OpenSTA 3.1.0 and the
+       installed OpenROAD drop the rising arc from CLK to GCLK of
+       ``ICGx4`` (a held ENA does the same). Only the falling edge reaches
+       the lane. In the model, 1,440 of 1,520 scan flops, every flop below
+       a gate, then have no active edge in ``shift``. Their SI hold and
+       setup are not reported at all, and the shift session can repair
+       none of them. In the design this covers every ``gated_register``
+       lane, most of the 16,605 scan flops. With the SE pins of the flops
+       held instead and the gates' SE pins left free, all 1,520 are
+       clocked.
+     - serious
+     - Fixed in the flow: its shift sessions (``flow/shift_hold.tcl`` and
+       the shift round of ``make eco``) move the case analysis to the SE
+       pins of the scan flops (``flow/shift_case.tcl``). On the trial's
+       clock-tree database the session then saw 687 scan inputs below hold
+       in place of a handful, and repaired them. The sign-off constraints
+       keep the case analysis on the port. A count of unclocked register
+       pins in each mode is not yet written.
+     - shift session log (hold endpoints before repair), sign-off shift
+       mode
+   * - T4
+     - The capture cycle (``scan_en`` 0, ``test_mode`` 1, one tester clock
+       on both pins) is in neither mode. ``func`` bounds the crossings
+       without a hold check, and ``shift`` drops the hold check at D. At FF
+       the padded ``apb_pclk`` tree is 36 ps before the ``clk`` mean and
+       50 ps before the latest flop, against 13 ps at SS, because ``BUFx4``
+       pads scale by 0.54 from SS to FF while the trunk wire does not
+       scale. An ``apb_pclk`` request flop driving the first stage of its
+       ``clk`` synchronizer without wire misses hold by 20.5 ps at FF. The
+       opposite direction passes by 1.6 ps. A good die can then fail the
+       capture patterns.
+     - serious
+     - Open. Add a ``capture`` mode with ``scan_en`` 0, ``test_mode`` 1 and
+       one 100 MHz clock on both pins, timed for hold at SS and FF with
+       the check at D kept, and repair the crossings in it.
+     - sign-off slack check in the added mode
+   * - T5
+     - The plan does not say which clock drives each ``DLLx1`` lockup
+       latch, nor which D pins lose their hold check in ``shift``. On the
+       capturing clock the latch after the ``apb_pclk`` segment misses
+       hold by 19.4 ps at FF. On the launching clock it passes by 14.5 ps
+       and the next flop has about 5 ns. The latch's only data input is D,
+       so a shift exception written for every D pin would drop the only
+       hold check on this hop.
+     - minor
+     - Held by the flow as built: each latch is clocked from the net of the
+       flop that drives it (``flow/scan_stitch.tcl``, ``flow/scan_order.tcl``),
+       and the shift exception names only the D pins of ``SDFH`` cells and
+       starts at the registers. The specification now says both.
+     - sign-off shift hold at FF, scan shift simulation
+   * - T6
+     - The leaf-ordered stitch takes leaves in placement order and says
+       nothing about chain 15. The ``apb_pclk`` leaves sit in the south-west
+       corner among ``clk`` leaves of the command unit and the register
+       file, so the order can put a change of clock where there is no
+       latch. Such an ``apb_pclk`` to ``clk`` hop misses hold by 21.0 ps at
+       FF and by 3.0 ps at SS.
+     - minor
+     - Held by the stitch as built: the ``apb_pclk`` leaves go into chain 15
+       as one segment between the two ``clk`` leaves nearest them, with a
+       latch at each change of clock (2 latches in the clean run of
+       279e8ef). A chain check that counts the changes is not yet written.
+     - scan target check in CI, scan shift simulation
+   * - T7
+     - The SRAM input hold of 43 to 53 ps leaves out the derates on the
+       clock paths that are not shared. At FF these are 74 ps from the tap
+       to a slice flop and 59 ps from the tap to the SRAM, and they take
+       the 14.5 ps offset down to 7.8 ps. The launching register also need
+       not be at the mean, and an ungated slice flop is 9.5 ps earlier. The
+       path then needs 55 ps from a flop at the mean and about 65 ps from
+       the earliest flop of the slice.
+     - minor
+     - Open. State 55 to 65 ps at FF and size the hold repair at the SRAM
+       inputs for it.
+     - sign-off slack check, hold at FF
+
+The review found that these cases hold. After balancing at SS the model has
+26 ps of skew, because every leaf ends within 28 ps of the latest flop and a
+pad of at most 28 ps cannot pass it. Skew at FF is 38 ps, against which no
+limit is set. The trunk wire is 0.13 ps/um, close to the planned 0.12. A sink
+at the edge of a band, 41 um from its tap, costs about 5 ps of wire, which
+its tree absorbs. The trunk fits its layers. M6 runs east and M7 north, the
+macros block M1 to M4 only, and a double-spaced wire takes three M6 tracks.
+At most two trunk wires run side by side in the middle channel, about 6 of
+its 341 M6 tracks, and the M7 straps cover 2.5% of M7. The port registers
+in the west strip are 0 to 11 ps early at SS and 15 to 25 ps early at FF
+against a mean set by the bank channels, and about 34 ps at FF for a leaf at
+the bottom of the window. All of these are within 47 ps. A chain of five
+SLVT buffers (the last one a ``BUFx6f``) puts the SRAM clock 14.8, 14.2 and
+14.5 ps early at SS, TT and FF, because the chain and the slice flops scale
+alike below the same tap. A scan hop inside one leaf passes hold at FF by
+12.9 ps without wire. A hop between leaves of the west strip and of a bank
+channel misses by 20.1 ps, which is the repair that the plan expects. The
+chains differ by at most one leaf (32 flops of about 1,040), and the long hops
+to and from the chain ends near the scan pins carry enough wire for hold.
+``scan_en`` itself is timed in neither mode, but it has 6 ns at 100 MHz.

@@ -952,7 +952,9 @@ iterations, so the trunk is not held to M6 and M7.
 
 The taps are balanced at their inputs before the tree is built: each early tap
 gets ``BUFx4`` delay buffers in front of it until it is within 4 ps of the
-latest one. The west taps, a few tens of um from the pin, take most of them.
+latest one. A pad takes 21 to 28 ps at SS, so the last one can overshoot the
+latest tap by up to its own delay (design review T2). The west taps, a few
+tens of um from the pin, take most of them.
 
 Trees below the taps and gates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -988,7 +990,7 @@ and is not part of the flow.
 SRAM clocks
 ~~~~~~~~~~~
 
-Each SRAM is clocked from the tap of the channel that it faces, through a
+Each SRAM is clocked from the tap nearest the flops that write it, through a
 chain of SLVT buffers beside its clock pin (``flow/memory_clocks.tcl``). The
 chain is cut to a length that puts the SRAM clock 15 ps ahead of the mean
 arrival at the flops of its own bank slice or of the FIFO, and its last buffer
@@ -1011,21 +1013,21 @@ run of 150 um on M6 about 25 ps more.
      - budget
      - basis
    * - pin to tap output
-     - 180 ps
-     - root, two junctions, column junction and tap, five stages of about
-       25 ps, and about 480 um of M6 and M7 at about 0.12 ps/um
+     - 225 ps
+     - root, west, centre and column junctions and the tap, five stages of
+       25 to 38 ps with their loads, and about 460 um of wire at 0.13 ps/um
    * - tap output to gate input
      - 55 ps
-     - two or three tree levels of ``BUFx16f`` and ``BUFx12f``
+     - two tree levels of ``BUFx16f`` and ``BUFx12f``
    * - gate
      - 25 ps
      - SLVT ``ICGx4``, CLK to GCLK
    * - gate to flop
      - 45 ps
      - two tree levels
-   * - left for balancing
-     - 45 ps
-     - the window and the last pads
+
+Balancing adds delay only to early subtrees, never to the latest flop, so it
+takes no part of the budget, and the segments above leave none to spare.
 
 The clock check (``make clock-check``) reports each segment at the latest and
 at the first flop, at every stage from the tree on. The first trial of this
@@ -1093,7 +1095,10 @@ Each port is registered next to its pin. A path that crosses the die gets a
 pipeline register, as the transport stage and the two drain return stages do.
 At the SRAM inputs, hold needs 55 + 8 = 63 ps after the SRAM clock. With the
 SRAM clock 10 to 20 ps early, the path from the launching register needs 43 to
-53 ps, and hold buffers make up what the flop does not give.
+53 ps at the mean. The derates on the clock paths that the register and the
+SRAM do not share, and a launching register up to 10 ps before the mean, take
+that to 55 to 65 ps at FF (design review T7), and hold repair makes up what the
+flop does not give.
 
 Port budgets count from the mean clock arrival at the registers. Sign-off
 holds each register on a port path to within 47 ps of that mean, and the
@@ -1157,7 +1162,8 @@ the chains stay within one leaf of equal length. A hop inside one leaf sees
 no skew, so only a change of leaf can need hold delay. The scan flop of the kit (``SDFHx1``) has only a QN output, and the
 chains invert. The ``reset_sync`` flops are left out of scan. Every chain
 starts and ends on ``clk`` flops next to the scan pins. The ``apb_pclk`` flops
-sit inside chain 15 between two ``DLLx1`` lockup latches, and no chain ends on
+sit inside chain 15 as one segment between two ``DLLx1`` lockup latches, each
+clocked by the flop that drives it, and no chain ends on
 the first stage of a synchronizer. Clock gates take their test enable from
 ``scan_en``, and ``test_mode`` bypasses the reset synchronizers. ``scan_out``
 is tied low in the RTL and is driven by the chains after stitching, which
@@ -1209,7 +1215,12 @@ Each input's hold is signed off in the mode that selects it.
 The flow places and repairs with the ``func`` constraints, with ``scan_en``
 left free but untimed. Scan input hold is repaired in a session in the
 ``shift`` mode after the tree, with the margin of the scan row of the
-technology set-up (``flow/shift_hold.tcl``).
+technology set-up (``flow/shift_hold.tcl``). With SE held at 1 the kit's clock
+gate passes no rising edge in the timer, so the flow's shift sessions hold the
+scan flops' SE pins rather than the ``scan_en`` port, and every gated flop
+stays clocked (``flow/shift_case.tcl``, design review T3). The capture cycle,
+with ``scan_en`` at 0 and one tester clock on both pins, is not yet a mode of
+its own (design review T4).
 
 Checks
 ------

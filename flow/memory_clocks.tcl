@@ -2,25 +2,31 @@ set block [ord::get_db_block]
 set chain_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
 set memory_offset 15.0
 
-# mean late arrival at SS over the flops of the nearest level of hierarchy
-# above the memory that holds any (its bank slice or the FIFO)
-proc writer_arrival { memory_name } {
+# the flops of the nearest level of hierarchy above the memory that holds
+# any (its bank slice or the FIFO), which write it
+proc writers { memory_name } {
   set levels [split $memory_name .]
   for { set depth [expr {[llength $levels] - 1}] } { $depth > 0 } { incr depth -1 } {
     set prefix "[join [lrange $levels 0 [expr {$depth - 1}]] .]."
-    set arrivals {}
+    set found {}
     foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
       set inst [[sta::sta_to_db_pin $pin] getInst]
       if { [string equal -length [string length $prefix] $prefix [$inst getName]] &&
            ![[$inst getMaster] isBlock] } {
-        lappend arrivals [get_property $pin arrival_max_rise]
+        lappend found [list $pin $inst]
       }
     }
-    if { [llength $arrivals] } {
-      return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    if { [llength $found] } {
+      return $found
     }
   }
   utl::error FLW 942 "no flops above $memory_name"
+}
+
+# their mean late arrival at SS
+proc writer_arrival { memory_name } {
+  set arrivals [lmap entry [writers $memory_name] { get_property [lindex $entry 0] arrival_max_rise }]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
 proc memory_clock_pin { memory } {
@@ -32,8 +38,9 @@ proc memory_clock_pin { memory } {
   utl::error FLW 943 "no clk pin at [$memory getName]"
 }
 
-# each memory is clocked from the nearest trunk tap, the one of the channel
-# that it faces, through a chain of buffers beside its clock pin, cut to
+# each memory is clocked from the trunk tap nearest the flops that write it,
+# the one of the channel that it faces, through a chain of buffers beside its
+# clock pin, cut to
 # arrive a set time before the flops that write it; the chains are sized
 # together, one estimate a round
 set taps {}
@@ -51,11 +58,20 @@ foreach memory [$block getInsts] {
   if { [$pin getNet] ne "NULL" } {
     utl::error FLW 944 "[$memory getName] is clocked already"
   }
-  lassign [$pin getAvgXY] found pin_x pin_y
+  set sum_x 0.0
+  set sum_y 0.0
+  set flops [writers [$memory getName]]
+  foreach entry $flops {
+    lassign [[lindex $entry 1] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set centre_x [expr {$sum_x / [llength $flops]}]
+  set centre_y [expr {$sum_y / [llength $flops]}]
   set tap ""
   foreach candidate $taps {
     lassign [$candidate getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
     if { $tap eq "" || $distance < $tap_distance } {
       set tap $candidate
       set tap_distance $distance

@@ -8,6 +8,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/4_1_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC_FILE)
+source [file join [file dirname [info script]] shift_case.tcl]
 source $::env(LAYER_PARASITICS_FILE)
 set_wire_rc -clock -layer M6
 set_dont_use $::env(DONT_USE_CELLS)

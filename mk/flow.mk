@@ -42,11 +42,11 @@ FLOW_GLOBAL_PLACE_INPUTS = $(FLOW_STAMPS)/floorplan flow/stages/place.mk flow/pi
 FLOW_PLACE_INPUTS = $(FLOW_STAMPS)/global_place flow/report_place.tcl
 FLOW_CTS_INPUTS = $(FLOW_STAMPS)/place flow/stages/cts.mk tech/margins.csv flow/cts_setup.tcl flow/clock_trunk.tcl flow/post_cts.tcl \
 	flow/balance_clocks.tcl flow/memory_clocks.tcl flow/scan_order.tcl \
-	flow/shift_hold.tcl $(SHIFT_SDC_FILE)
+	flow/shift_hold.tcl flow/shift_case.tcl $(SHIFT_SDC_FILE)
 FLOW_GLOBAL_ROUTE_INPUTS = $(FLOW_STAMPS)/cts flow/stages/route.mk flow/global_route_setup.tcl flow/post_global_route.tcl \
 	tech/global_route.csv
 FLOW_ROUTE_INPUTS = $(FLOW_STAMPS)/global_route flow/pre_detail_route.tcl flow/post_detail_route.tcl
-FLOW_ECO_INPUTS = $(FLOW_STAMPS)/route flow/eco.tcl flow/final_setup.tcl flow/global_route_setup.tcl \
+FLOW_ECO_INPUTS = $(FLOW_STAMPS)/route flow/eco.tcl flow/shift_case.tcl flow/final_setup.tcl flow/global_route_setup.tcl \
 	$(FUNC_SDC_FILE) $(SHIFT_SDC_FILE)
 FLOW_FINAL_INPUTS = $(FLOW_STAMPS)/eco flow/final_setup.tcl flow/final_timing.tcl
 

@@ -180,10 +180,37 @@ design area that OpenROAD reports (macros, taps and cells).
      - 0
      - 0 (routing), 2 (deck)
      - 41,280
+   * - first hold ECO, 6 threads (First hold ECO on the routed block)
+     - 037026f with the ECO stage of 0da4d2b, database of 6368343
+     - ECO detailed route, stopped a fifth of the way through its first pass when free memory fell under 4 GB
+     - -2.3 before the change
+     - -2.3 before the change
+     - -2.9 (func), -111.9 (shift, SS) before the change
+     - not run
+     - not reached
+     - not measured
+   * - designed trunk, trial (Designed clock trunk)
+     - placement of 6368343, flow of bec4126
+     - clock tree, repaired
+     - 9.6
+     - not kept
+     - 39.4 (margin 50 not reached)
+     - not run
+     - not run
+     - 39,390 before repair
+   * - designed trunk, clean run (Designed clock trunk)
+     - 279e8ef
+     - clock tree, repaired
+     - 25.0
+     - not kept
+     - 20.7
+     - not run
+     - not run
+     - not kept
 
 The records are ``place_first.rst``, ``place_second.rst``, ``cts_first.rst``,
-``cts_second.rst``, ``cts_third.rst``, ``route_first.rst``, ``signoff_first.rst``
-and ``signoff_second.rst`` in this folder, and ``signoff.csv`` holds the main
+``cts_second.rst``, ``cts_third.rst``, ``route_first.rst``, ``signoff_first.rst``,
+``signoff_second.rst``, ``cts_trunk.rst`` and ``eco_first.rst`` in this folder, and ``signoff.csv`` holds the main
 figures of the latest sign-off run. From the clock tree
 on, setup and hold are with propagated clocks and after the stage's repair
 unless the row says otherwise. The first sign-off row gives the sign-off

@@ -1,0 +1,119 @@
+Designed clock trunk
+====================
+
+The second sign-off run left the clock at 540.8 ps of insertion and 126.4 ps
+of skew at SS, with about 180 ps between the ``clk`` pin and the root buffer
+that the tree builder put at the centroid of the sinks, and 13,434 hold
+buffers in the scan chains. The trunk of the plan was built by script
+(``flow/clock_trunk.tcl``), with the tree builder below each tap and each
+gate, balancing by pads (``flow/balance_clocks.tcl``), SRAM clock chains
+(``flow/memory_clocks.tcl``) and the chains stitched again by clock leaf
+(``flow/scan_order.tcl``). The trials ran at the clock-tree stage on the
+placement of 6368343, at 8 threads, with the clock wires estimated on M6; the
+clean run is the one on 279e8ef.
+
+Trunk
+-----
+
+A trunk with a junction at every column and band, repeaters every 60 um and
+SLVT ``BUFx16f`` reached the farthest tap input at 368 ps; every junction
+costs a full stage of 22 to 36 ps::
+
+   clock_trunk_col136_middle  A 152.7  Y 180.6
+   clock_trunk_col195_middle  A 190.6  Y 222.2
+   clock_trunk_col255_middle  A 232.3  Y 260.8
+
+With ``BUFx24`` and repeaters every 100 um it was 363 ps. The trunk as
+committed has four buffers to any tap (root, west, centre and column
+junctions, runs up to 160 um without a repeater): the tap inputs came to 231
+to 263 ps and were balanced to within 2.5 ps with 30 ``BUFx4``, most of them
+in front of the west taps.
+
+Balancing
+---------
+
+Padding each leaf net to the 90th percentile of the leaf means took 2,666
+buffers and left the flops between 423 and 479 ps. Padding from the root down,
+each subtree at its highest node and in front of the cell that drives it, took
+127 buffers and left them between 418.5 and 452.0 ps::
+
+   clock balance before: clk flops 313.8 to 455.3 ps, mean 405.5 ps
+   clock balance before: apb_pclk flops 216.6 to 276.3 ps, mean 233.1 ps
+   clock balance after: clk flops 418.5 to 452.0 ps, mean 436.3 ps
+   clock balance after: apb_pclk flops 432.2 to 446.7 ps, mean 439.7 ps
+
+A second pass on the global routes, where the same tree reads 416.5 to
+481.4 ps, brought the flops to 445.1 to 481.0 ps with 149 pads, but the
+resizer then stopped with EST-0104 (inconsistent parasitics state) in three
+trials and in the clean run. The pass was dropped.
+
+Clock check
+-----------
+
+``make clock-check`` on the trial's database before repair, placement
+parasitics::
+
+   latest   458.2 ps at fifo.skid[2].entry_register.lanes[4].value[131]$_DFF_P_/CLK
+   FAIL clock_insertion: latest clk arrival at a flip-flop 458.2 ps, limit 350.0 ps
+   PASS clock_skew: latest less first clk arrival over the flip-flops, late arrivals, 39.7 ps, limit 80.0 ps
+   early offset against their own hierarchy 16.3 to 25.3 ps
+   PASS apb_clock_skew: ... 14.5 ps, limit 80.0 ps
+   clk segments at the latest flip-flop: pin to tap 294.2, tap to gate 69.0, gate 21.5, gate to flop 73.5 ps
+
+The trunk takes 294 ps against its budget of 180 ps and the gate's tree
+73.5 ps against 45 ps. Insertion stays 108 ps over the limit.
+
+Scan chains and hold
+--------------------
+
+Ordered by leaf, the chains change leaf 115 to 129 times each, where the
+stitch at global placement changed 695 to 902 times. With the SI hold check
+dropped in the functional constraints and repaired in the shift session at
+the scan margin of 10 ps, the shift session started at -51.2 ps (-61.3 ps in
+the clean run) and added 26 buffers (25), against -224.3 ps and 249 buffers
+in the clean run of fc44831. Functional hold repair at the clock-tree margin
+added 727 buffers at a 50 ps margin in the trial, and 219 at 40 ps in the
+clean run, where setup after the stage was +25.0 ps and hold +20.7 ps.
+
+Global routing
+--------------
+
+With the clock range on M6 and M7 the router's overflow did not clear in 30
+extra iterations, twice: with every clock net, and with only the trunk typed
+as clock, since the router counts clock nets from timing (3,395 either way).
+With the range at M4 to M7 it cleared.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - clean run of 6368343 (sign-off extraction)
+     - trunk trial (placement parasitics)
+     - clean run of 279e8ef (placement parasitics)
+   * - clk insertion (ps)
+     - 540.8
+     - 458.2
+     - 450.3
+   * - clk skew (ps)
+     - 126.4
+     - 39.7
+     - 34.0
+   * - SRAM clock ahead of its writers (ps)
+     - 24.5 to 75.0
+     - 16.3 to 25.3
+     - not yet read
+   * - shift hold before the session (ps)
+     - -224.3 (fc44831)
+     - -51.2
+     - -61.3
+   * - buffers of the shift session
+     - 249 (fc44831)
+     - 26
+     - 25
+   * - changes of leaf per chain
+     - 695 to 902
+     - 115 to 129
+     - not yet read
+
+Not checked here: the clock on the sign-off extraction, clock-pin slew at TT
+and port skew of the new tree, which the clean run measures.

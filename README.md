@@ -19,87 +19,65 @@ logic in the west strip.
 
 ## Status
 
-The design is not signed off. `make signoff` has rebuilt it from a clean
-checkout to GDS and the hand-off views, and `signoff` has judged every check
-in both modes: with the landed bench, the verdict on that database is SIGNOFF
-OPEN, 23 checks passed and drc, slack, clocks and electrical open. Each miss
-stands in signoff/pending with its figure.
-
-The figures below come from that run on commit 6368343 (run record Second
-sign-off run), and from the own checks on the same files. The bench, coverage
-and mutant figures come from the CI run on a clean checkout of 4d88037 with an
-empty HOME, which passed all six of its steps in 26 minutes beside another
-sign-off run. The RTL was frozen at 917f012 and
-changed once since, at 25cce7c, for a case from the second review of the plan
-(design review S2).
+The design is not signed off. The latest sign-off verdict is that of the run
+of 6368343 (run record Second sign-off run): SIGNOFF OPEN, 23 checks passed,
+drc, slack, clocks and electrical open, each miss in signoff/pending with its
+figure. Since then the clock tree, the scan chains, the hold exceptions of the
+scan flops, the technology set-up, slew repair, the `clk` pin, the hold ECO
+and the hand-off views have changed; a clean `make signoff` of 279e8ef was
+started with them and had reached the clock tree when this README was written,
+so the figures below marked 6368343 are still that run's.
 
 | target (the specification's) | measured | state |
 |---|---|---|
 | ingress rate at least 34.0 GB/s | 34.152 GB/s (bench workload run) | met |
 | patching rate at least 17.0 GB/s | 17.076 GB/s (bench patch run) | met |
-| main clock 937 ps at SS with 5% OCV, 30 ps setup uncertainty | setup +5.4 ps at SS in func, +1.36 ns in shift | met |
-| hold at FF, 8 ps uncertainty | -2.9 ps at FF in func (1 endpoint), -111.9 ps at SS in shift (77 endpoints) | missed |
-| about 48,000 placed cells, at most 96,000 | 51,868 synthesized, 73,354 placed after repair | met |
-| rectangle 1.2:1, starting utilization 48% | core 303.3 x 254.3 um (1.19:1), 47.6% at synthesis, 53.5% routed | met |
-| pin sides, macro orientation, keep-outs, routing layers | `make layer-check` passes on the routed block | met |
-| 16 scan chains | 16 chains of 1,032 to 1,040 flops, shift simulation passes on the final netlist | met |
-| no control output unknown after reset | four-state simulation passes on the final netlist | met |
-| SLVT at most 25% of cells | 1.27% | met |
-| clock insertion at most 350 ps, skew at most 80 ps | 540.8 ps and 126.4 ps at SS on the sign-off extraction | missed |
-| static IR drop at most 2.5% per rail | 1.18% (8.3 mV) at 110.1 mW | met |
-| signals on M1 to M7, M8 and M9 power | no signal wire above M7 | met |
-| global route against extraction, 5% per layer and 15 ps | M2 +85.6%, M3 +10.6%, M7 -21.2%; worst slack difference 62.5 ps | missed |
-| every stage meets its margin | placement, clock tree and global route miss | missed |
-| testbench coverage 90% lines and branches | 100% lines, 99.03% branches | met |
-| mutants 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20 | met |
+| main clock 937 ps at SS with 5% OCV, 30 ps setup uncertainty | setup +5.4 ps at SS in func, +1.36 ns in shift (6368343) | met |
+| hold at FF, 8 ps uncertainty | -2.9 ps at FF in func on a scan input, -111.9 ps at SS in shift on data inputs (6368343); neither check is made any more where the flop does not select the input | missed |
+| about 48,000 placed cells, at most 96,000 | 51,868 synthesized, 73,354 placed after repair (6368343), 13,434 of them hold buffers in the scan chains, which the chains ordered by leaf avoid: 25 buffers in the shift session at 279e8ef | open |
+| rectangle 1.2:1, starting utilization 48%, die 78,000 to 80,000 um2 | core 303.3 x 254.3 um (1.19:1), die 79,559.7 um2, 47.6% at synthesis, 53.5% routed (6368343) | met |
+| pin sides, macro orientation, keep-outs, routing layers | `make layer-check` passes on the routed block (6368343) | met |
+| 16 scan chains | 16 chains, shift simulation passes on the final netlist (6368343); chains now ordered by clock leaf, 115 to 129 changes of leaf each | met |
+| no control output unknown after reset | four-state simulation passes on the final netlist (6368343) | met |
+| SLVT at most 25% of cells | 1.27% (6368343); the clock network is now SLVT | met |
+| clock insertion at most 350 ps, skew at most 80 ps | 540.8 ps and 126.4 ps on the sign-off extraction (6368343); with the designed trunk 450.3 ps and 34.0 ps at placement estimates (279e8ef, run record Designed clock trunk) | missed |
+| static IR drop at most 2.5% per rail | 1.18% (8.3 mV) at 110.1 mW (6368343) | met |
+| signals on M1 to M7, M8 and M9 power | no signal wire above M7 (6368343) | met |
+| global route against extraction, 5% per layer and 15 ps | M2 +85.6%, M3 +10.6%, M7 -21.2%, worst slack difference 62.5 ps (6368343); RC and router adjustments now fitted to that run, to be measured on the next run | missed |
+| every stage meets its margin | margins re-derived from 6368343 (placement 365 ps setup, clock tree 30 and 40 ps, global route 15 and 25 ps), not yet met on a run | missed |
+| testbench coverage 90% lines and branches | 100% lines, 99.03% branches (CI on 4d88037) | met |
+| mutants 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20 (CI on 4d88037) | met |
 
 Closed so far: the specification, the Interface and the review tables, the
 two Murphi models (`make model`, both pass), the reference model, the RTL at
-full size with its testbench (twelve runs, all passing), the scheduling test
-at 6, 8 and 10 banks, the constraints of both modes, placement within the
-floorplan, routing with no router violations, GDS and hand-off views, and the
-project's own checks with their self-tests. Of the sign-off command's checks,
-design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure,
-crossings, placement, macros, grid, routing, lvs, power, ir, parasitics,
-corners, sdc, constrained, exceptions and goals pass; antenna is not
-applicable, since the kit has no antenna rules.
+full size with its testbench (twelve runs, all passing, with design review
+case D3 since 4f10992), the scheduling test at 6, 8 and 10 banks, the
+constraints of both modes, placement within the floorplan, routing with no
+router violations, GDS and hand-off views with a model check, and the
+project's own checks with their self-tests.
 
 Open, with what is known of each:
 
-- Shift hold: the APB registers are clocked about 214 ps ahead of the `clk`
-  registers at SS, and shift times the two trees together. Hold buffers on
-  the crossing paths were partly removed again by functional setup repair,
-  since the same pins carry `clk` paths. `flow/balance_clocks.tcl` now delays
-  the APB tree to the `clk` tree's mean arrival after the tree is built. Run
-  through the clock-tree stage, it took the shift hold before repair from
-  -224.3 ps to -58.2 ps (run record Clock tree through the gates). It has not
-  yet run in a full flow.
-- Clocks: port skew 63.4 ps against 46.85 ps at SS, clock slew 180.7 ps
-  against 60 ps at TT on 187 clock pins, and insertion and skew over the
-  specification's limits. The tree builder places its root buffer at the
-  centroid of the sinks, about 180 ps from the pin, and the gates add their
-  own delay and subtree to the gated lanes. The designed trunk of the plan is
-  not built (review findings L3, L4 and C2).
-- Electrical: 15 pins over the 320 ps slew limit at SS, the worst at 363.6 ps.
-- DRC: 2 M5.W.3 markers at the south edge, at (3.18, 0.00) and (3.18, 0.19),
-  not yet traced.
-- Functional hold: one scan input at -2.9 ps at FF. `make eco`, a hold repair
-  on the routed block, has been written, but its one trial was stopped by the
-  memory limit while another detailed route ran.
-- Stage margins and correlation: the placement, clock-tree and global-route
-  stages miss their margins, and global-route capacitance on M2 is 85.6% above
-  the extraction.
-- The SRAM clocks run 24.5 to 75.0 ps ahead of the flops of their own bank
-  slice or FIFO, against the 10 to 20 ps of the plan (review findings L5 and
-  C3).
-- Hold repair put 13,434 buffers into the scan chains. Ordering the chains by
-  clock branch would remove most of them.
-- `make signoff` ran in two parts: global routing of fc44831 did not clear its
-  overflow, and after the fix the same checkout redid global routing onward,
-  the earlier stages kept by content. A clean run is estimated at 2 hours
-  40 minutes. The bench checks of that run judged a bench from before the
-  discard rule and failed; a second `signoff run` on the same database with
-  the bench of 4d88037 passed them, gate-level simulation included.
+- Clock insertion: the designed trunk (four buffers from the pin to any of 15
+  taps, the tree builder below each tap and gate, pads into a 20 ps window,
+  SRAM clocks 15 ps ahead of their writers) meets skew at placement estimates
+  but not insertion. At the latest flop of a trial the trunk took 294 ps
+  against its budget of 180 ps and the gate's tree 73.5 ps against 45 ps
+  (Specification, Insertion budget). The clock range of the global router
+  stays M4 to M7, since with the upper tree nets on M6 and M7 its overflow
+  did not clear. A pass that balances the clock again on the global routes
+  stopped the resizer (EST-0104) and is left out.
+- The clean run of 279e8ef has the scan flop hold exceptions of that commit,
+  which cut the hold check of 649 input ports as well; 653235e starts them at
+  the registers, and its early sign-off is the CI run. The next full run
+  signs off that form.
+- `make eco` (hold repair on the routed block in each mode, then a functional
+  check) is a stage between route and final, but has not yet run to its end:
+  its trial stopped at 33.5 GB in detailed routing beside another run.
+- Stage margins and correlation are re-derived and fitted from the run of
+  6368343 and must be measured on the next full run. The placement setup
+  margin of 365 ps comes from input ports whose budgets move at the clock
+  tree; it cannot be met as the check stands.
 - One mutant survives in the control draw: bit 1 of bank 6's clearing
   counter inverted. It only reorders the clearing writes within groups of
   four, so no port or register can show it.
@@ -126,8 +104,8 @@ signed off.
 | `make floorplan-check` | holds the placed design to the floorplan and scan targets |
 | `make signoff` | rebuilds everything to GDS and the hand-off views, then runs `signoff` and the own checks |
 | `make own-checks` | the own checks: scan shift, reset X check, clock, utilization, layers, correlation, stage margins (each has a `-selftest` target) |
-| `make handoff` | GDS, abstract LEF, Liberty for each corner, netlist, SPEF and the constraints of both modes |
-| `make eco` | hold repair on the routed block (written, not yet run to the end) |
+| `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, the constraints of both modes, a manifest and the model check (`make handoff-selftest` shows the checks failing on bad input) |
+| `make eco` | hold repair on the routed block, a stage between route and final (not yet run to its end) |
 
 `make ci` runs the reference model's tests, the technology set-up check,
 `signoff run --only lock,design,bench,coverage,mutants`, the flow through global
@@ -141,5 +119,6 @@ the floorplan check. `build/` is kept out of the repository.
   colliding requests.
 - doc/design_review.rst: review findings and the tests that cover them.
 - doc/model_check.rst: the Murphi models and what they found.
-- doc/technology.rst: the technology set-up and stage margins.
+- doc/technology.rst: the technology set-up, correlation and margin tables, and the scan flop checks.
+- doc/integration.rst: what chip integration needs: pins, supplies, clocks, port windows, resets, scan and the models.
 - runs/: the run table and a record of each run that decided something.
