@@ -118,7 +118,7 @@ FLOW_ECO_COMMAND = \
 FLOW_FINAL_COMMAND = cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb && \
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
-.PHONY: synth floorplan global-place place cts global-route route eco final final-picture handoff ci-place placed-odb flow-rtl-list
+.PHONY: synth floorplan global-place place cts global-route route eco final final-picture clock-picture handoff ci-place placed-odb flow-rtl-list
 
 flow-rtl-list:
 	@test -s $(RTL_FILE_LIST) || { echo "missing RTL file list $(RTL_FILE_LIST)"; exit 1; }
@@ -155,6 +155,13 @@ final-picture: final
 	@$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_final.tcl RUN_LOG_NAME_STEM=report_final \
 		> $(FLOW_BUILD)/report_final.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/report_final.log; exit 1; }
 	@echo $(FLOW_BUILD)/final.png
+
+# picture of the clock nets alone, on the routed block by default
+PICTURE_ODB ?= 6_final.odb
+clock-picture:
+	@$(ORFS) PICTURE_ODB=$(PICTURE_ODB) run RUN_SCRIPT=$(CURDIR)/flow/report_clock.tcl RUN_LOG_NAME_STEM=report_clock \
+		> $(FLOW_BUILD)/report_clock.log 2>&1 || { tail -n 20 $(FLOW_BUILD)/report_clock.log; exit 1; }
+	@echo $(FLOW_BUILD)/clock.png
 
 # constraint, macro and supply checks on the globally placed database
 ci-place: global-place

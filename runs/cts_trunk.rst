@@ -88,20 +88,20 @@ With the range at M4 to M7 it cleared.
 
    * - figure
      - clean run of 6368343 (sign-off extraction)
-     - trunk trial (placement parasitics)
-     - clean run of 279e8ef (placement parasitics)
+     - trunk trial (placement parasitics, before repair)
+     - clean run of 279e8ef (placement parasitics, after the stage)
    * - clk insertion (ps)
      - 540.8
      - 458.2
-     - 450.3
+     - 458.3
    * - clk skew (ps)
      - 126.4
      - 39.7
-     - 34.0
+     - 40.0
    * - SRAM clock ahead of its writers (ps)
      - 24.5 to 75.0
      - 16.3 to 25.3
-     - not yet read
+     - -31.0 to 23.3
    * - shift hold before the session (ps)
      - -224.3 (fc44831)
      - -51.2
@@ -114,6 +114,11 @@ With the range at M4 to M7 it cleared.
      - 695 to 902
      - 115 to 129
      - not yet read
+
+In the clean run bank 4 took the tap nearest its clock pin, the west tap of
+the FIFO row, and was clocked 31 ps after its writers; the chain now starts
+at the tap nearest the writers (c23a08e). The shift session of that run also
+saw only the ungated flops (design review T3), which c23a08e corrects.
 
 Not checked here: the clock on the sign-off extraction, clock-pin slew at TT
 and port skew of the new tree, which the clean run measures.

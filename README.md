@@ -40,7 +40,7 @@ so the figures below marked 6368343 are still that run's.
 | 16 scan chains | 16 chains, shift simulation passes on the final netlist (6368343); chains now ordered by clock leaf, 115 to 129 changes of leaf each | met |
 | no control output unknown after reset | four-state simulation passes on the final netlist (6368343) | met |
 | SLVT at most 25% of cells | 1.27% (6368343); the clock network is now SLVT | met |
-| clock insertion at most 350 ps, skew at most 80 ps | 540.8 ps and 126.4 ps on the sign-off extraction (6368343); with the designed trunk 450.3 ps and 34.0 ps at placement estimates (279e8ef, run record Designed clock trunk) | missed |
+| clock insertion at most 350 ps, skew at most 80 ps | 540.8 ps and 126.4 ps on the sign-off extraction (6368343); with the designed trunk 458.3 ps and 40.0 ps at placement estimates after the stage's repair (279e8ef, run record Designed clock trunk) | missed |
 | static IR drop at most 2.5% per rail | 1.18% (8.3 mV) at 110.1 mW (6368343) | met |
 | signals on M1 to M7, M8 and M9 power | no signal wire above M7 (6368343) | met |
 | global route against extraction, 5% per layer and 15 ps | M2 +85.6%, M3 +10.6%, M7 -21.2%, worst slack difference 62.5 ps (6368343); RC and router adjustments now fitted to that run, to be measured on the next run | missed |
