@@ -120,5 +120,32 @@ the FIFO row, and was clocked 31 ps after its writers; the chain now starts
 at the tap nearest the writers (c23a08e). The shift session of that run also
 saw only the ungated flops (design review T3), which c23a08e corrects.
 
+Clean run of 279e8ef
+--------------------
+
+``make signoff`` from a clean clone of 279e8ef, stages kept by content from the
+first attempt at 0da4d2b up to placement (synthesis 47 s, floorplan 64 s,
+global placement 430 s, placement 240 s), clock tree 519 s, global route
+506 s. The global route cleared its overflow with the clock range at M4 to
+M7. ``make clock-check`` on ``5_1_grt.odb`` with global-route parasitics::
+
+   FAIL clock_insertion: latest clk arrival at a flip-flop 478.3 ps, limit 350.0 ps
+   PASS clock_skew: latest less first clk arrival over the flip-flops, late arrivals, 59.5 ps, limit 80.0 ps
+   PASS apb_clock_skew: latest less first apb_pclk arrival over the flip-flops, late arrivals, 49.5 ps, limit 80.0 ps
+   clk segments at the latest flip-flop: pin to tap 299.3, tap to gate 69.8, gate 23.1, gate to flop 86.1 ps
+
+Skew grows from 40.0 ps at placement estimates to 59.5 ps on the global
+routes, since the balancing pass on the global routes is left out. ``make
+stage-margin-check`` on the same run::
+
+   FAIL stage_margins placement setup: worst slack -21.8 ps at drain.op_bank[1]$_SDFFE_PN0P_/D, margin 365 ps
+   FAIL stage_margins cts setup: worst slack 27.3 ps at dispatcher.ingress_register.lanes[4].value[141]$_DFF_P_/D, margin 30 ps
+   FAIL stage_margins cts hold: worst slack 20.6 ps at banks[4].slice.ram.macro/wd_in[71], margin 40 ps
+   PASS stage_margins global_route setup: worst slack 23.2 ps at drain.offset[0]$_SDFFE_PN0P_/D, margin 15 ps
+   PASS stage_margins global_route hold: worst slack 25.2 ps at banks[0].slice.request_address[1]$_DFF_P_/D, margin 25 ps
+
+The clock-tree hold miss is at the inputs of bank 4, whose SRAM was clocked
+late from the wrong tap. The run was then in detailed routing.
+
 Not checked here: the clock on the sign-off extraction, clock-pin slew at TT
 and port skew of the new tree, which the clean run measures.

@@ -26,7 +26,8 @@ figure. Since then the clock tree, the scan chains, the hold exceptions of the
 scan flops, the technology set-up, slew repair, the `clk` pin, the hold ECO
 and the hand-off views have changed; a clean `make signoff` of 279e8ef was
 started with them and had reached the clock tree when this README was written,
-so the figures below marked 6368343 are still that run's.
+so the figures below marked 6368343 are still that run's. CI on a clean clone
+of 653235e with an empty HOME passed its six steps.
 
 | target (the specification's) | measured | state |
 |---|---|---|
@@ -40,13 +41,13 @@ so the figures below marked 6368343 are still that run's.
 | 16 scan chains | 16 chains, shift simulation passes on the final netlist (6368343); chains now ordered by clock leaf, 115 to 129 changes of leaf each | met |
 | no control output unknown after reset | four-state simulation passes on the final netlist (6368343) | met |
 | SLVT at most 25% of cells | 1.27% (6368343); the clock network is now SLVT | met |
-| clock insertion at most 350 ps, skew at most 80 ps | 540.8 ps and 126.4 ps on the sign-off extraction (6368343); with the designed trunk 458.3 ps and 40.0 ps at placement estimates after the stage's repair (279e8ef, run record Designed clock trunk) | missed |
+| clock insertion at most 350 ps, skew at most 80 ps | 540.8 ps and 126.4 ps on the sign-off extraction (6368343); with the designed trunk 458.3 ps and 40.0 ps at placement estimates after the clock-tree stage, 478.3 ps and 59.5 ps on the global routes (279e8ef, run record Designed clock trunk) | missed |
 | static IR drop at most 2.5% per rail | 1.18% (8.3 mV) at 110.1 mW (6368343) | met |
 | signals on M1 to M7, M8 and M9 power | no signal wire above M7 (6368343) | met |
 | global route against extraction, 5% per layer and 15 ps | M2 +85.6%, M3 +10.6%, M7 -21.2%, worst slack difference 62.5 ps (6368343); RC and router adjustments now fitted to that run, to be measured on the next run | missed |
-| every stage meets its margin | margins re-derived from 6368343 (placement 365 ps setup, clock tree 30 and 40 ps, global route 15 and 25 ps), not yet met on a run | missed |
-| testbench coverage 90% lines and branches | 100% lines, 99.03% branches (CI on 4d88037) | met |
-| mutants 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20 (CI on 4d88037) | met |
+| every stage meets its margin | margins re-derived from 6368343; on 279e8ef global route meets both (setup 23.2 ps against 15, hold 25.2 against 25), the clock tree misses (27.3 against 30, 20.6 against 40) and placement misses its 365 ps (-21.8 ps) | missed |
+| testbench coverage 90% lines and branches | 100% lines, 99.03% branches (CI on 4d88037); coverage passes in the CI run of 653235e | met |
+| mutants 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20 (CI on 4d88037); mutants pass in the CI run of 653235e, survivor 98 as before | met |
 
 Closed so far: the specification, the Interface and the review tables, the
 two Murphi models (`make model`, both pass), the reference model, the RTL at
