@@ -27,7 +27,8 @@ scan flops, the technology set-up, slew repair, the `clk` pin, the hold ECO
 and the hand-off views have changed; a clean `make signoff` of 279e8ef was
 started with them and had reached the clock tree when this README was written,
 so the figures below marked 6368343 are still that run's. CI on a clean clone
-of 653235e with an empty HOME passed its six steps.
+of 0cbc23b with an empty HOME passed its six steps in 33 minutes, beside that
+run's detailed routing.
 
 | target (the specification's) | measured | state |
 |---|---|---|
@@ -46,8 +47,8 @@ of 653235e with an empty HOME passed its six steps.
 | signals on M1 to M7, M8 and M9 power | no signal wire above M7 (6368343) | met |
 | global route against extraction, 5% per layer and 15 ps | M2 +85.6%, M3 +10.6%, M7 -21.2%, worst slack difference 62.5 ps (6368343); RC and router adjustments now fitted to that run, to be measured on the next run | missed |
 | every stage meets its margin | margins re-derived from 6368343; on 279e8ef global route meets both (setup 23.2 ps against 15, hold 25.2 against 25), the clock tree misses (27.3 against 30, 20.6 against 40) and placement misses its 365 ps (-21.8 ps) | missed |
-| testbench coverage 90% lines and branches | 100% lines, 99.03% branches (CI on 4d88037); coverage passes in the CI run of 653235e | met |
-| mutants 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20 (CI on 4d88037); mutants pass in the CI run of 653235e, survivor 98 as before | met |
+| testbench coverage 90% lines and branches | 100% lines, 99.03% branches (CI on 4d88037); coverage passes in the CI run of 0cbc23b | met |
+| mutants 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20 (CI on 4d88037); mutants pass in the CI run of 0cbc23b, survivor 98 as before | met |
 
 Closed so far: the specification, the Interface and the review tables, the
 two Murphi models (`make model`, both pass), the reference model, the RTL at
