@@ -145,7 +145,20 @@ stage-margin-check`` on the same run::
    PASS stage_margins global_route hold: worst slack 25.2 ps at banks[0].slice.request_address[1]$_DFF_P_/D, margin 25 ps
 
 The clock-tree hold miss is at the inputs of bank 4, whose SRAM was clocked
-late from the wrong tap. The run was then in detailed routing.
+late from the wrong tap.
+
+Detailed routing took 3,981 s at 14 threads, beside a CI run, and ended with
+0 violations and 755,124 um of wire. The ECO's functional round then timed
+the routed block on its extraction at both corners::
+
+   eco func 5_3_fillcell.odb: setup slow -7.2 ps, fast 181.8 ps; hold slow -3.6 ps, fast -10.0 ps; 232 hold misses
+   eco func: 281 cells new, resized or moved, 562 nets to route again, the largest with 3 pins
+
+The session stopped while the ECO routed, so the run has no final database,
+GDS, hand-off views or sign-off. ``clock.png`` in this folder is the routed
+database's clock nets and clock cells (``make clock-picture`` on
+``5_route.odb``): the trunk runs up the west strip to the middle channel, east
+along it and north and south in the channels.
 
 Not checked here: the clock on the sign-off extraction, clock-pin slew at TT
 and port skew of the new tree, which the clean run measures.

@@ -201,11 +201,29 @@ design area that OpenROAD reports (macros, taps and cells).
    * - designed trunk, clean run (Designed clock trunk)
      - 279e8ef
      - clock tree, repaired
-     - 25.0
+     - 27.3
      - not kept
-     - 20.7
+     - 20.6
      - not run
      - not run
+     - not kept
+   * - designed trunk, clean run (Designed clock trunk)
+     - 279e8ef
+     - global route
+     - 23.2
+     - not kept
+     - 25.2
+     - 0
+     - not run
+     - not kept
+   * - designed trunk, clean run (Designed clock trunk)
+     - 279e8ef
+     - detailed route, timed by the ECO on its extraction
+     - -7.2
+     - not kept
+     - -10.0 (232 endpoints)
+     - 0
+     - 0 (router)
      - not kept
 
 The records are ``place_first.rst``, ``place_second.rst``, ``cts_first.rst``,

@@ -13,9 +13,13 @@ with OpenROAD-flow-scripts.
 
 ![routed block](runs/final.png)
 
-The picture is the routed block without its supply grid: eight banks in four
-facing pairs, the FIFO row along the north edge, and the ingress and control
-logic in the west strip.
+![clock nets of the designed trunk](runs/clock.png)
+
+The first picture is the routed block of 6368343 without its supply grid:
+eight banks in four facing pairs, the FIFO row along the north edge, and the
+ingress and control logic in the west strip. The second is the clock nets of
+the routed run of 279e8ef: the trunk from the south-west pin up the west strip,
+along the middle channel and into the channels.
 
 ## Status
 
@@ -25,8 +29,9 @@ drc, slack, clocks and electrical open, each miss in signoff/pending with its
 figure. Since then the clock tree, the scan chains, the hold exceptions of the
 scan flops, the technology set-up, slew repair, the `clk` pin, the hold ECO
 and the hand-off views have changed; a clean `make signoff` of 279e8ef was
-started with them and had reached the clock tree when this README was written,
-so the figures below marked 6368343 are still that run's. CI on a clean clone
+started with them; it routed with no router violations, and the session
+stopped while its hold ECO ran, so the figures below marked 6368343 are still
+the latest sign-off's. CI on a clean clone
 of 0cbc23b with an empty HOME passed its six steps in 33 minutes, beside that
 run's detailed routing.
 
