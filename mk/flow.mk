@@ -48,7 +48,7 @@ FLOW_GLOBAL_ROUTE_INPUTS = $(FLOW_STAMPS)/cts flow/stages/route.mk flow/global_r
 FLOW_ROUTE_INPUTS = $(FLOW_STAMPS)/global_route flow/pre_detail_route.tcl flow/post_detail_route.tcl
 FLOW_ECO_INPUTS = $(FLOW_STAMPS)/route flow/eco.tcl flow/shift_case.tcl flow/final_setup.tcl flow/global_route_setup.tcl \
 	$(FUNC_SDC_FILE) $(SHIFT_SDC_FILE)
-FLOW_FINAL_INPUTS = $(FLOW_STAMPS)/eco flow/final_setup.tcl flow/final_timing.tcl
+FLOW_FINAL_INPUTS = $(FLOW_STAMPS)/route flow/final_setup.tcl flow/final_timing.tcl
 
 # $(call flow_stage,name,inputs,output,command) runs the command only when the
 # inputs' content differs from the stamp, since ORFS's own rules go by file dates
@@ -113,10 +113,7 @@ FLOW_ECO_COMMAND = \
 		ECO_SLACKS_IN=5_4_eco_func_setup.txt,shift) && \
 	$(call eco_round,ECO_SDC_FILE=$(FUNC_SDC_FILE) ECO_INPUT=5_4_eco.odb,check)
 
-# ORFS's fill step reads 5_route.odb, so the ECO's database goes in its place;
-# the router's own database stays in 5_3_fillcell.odb, which the ECO reads
-FLOW_FINAL_COMMAND = cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb && \
-	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+FLOW_FINAL_COMMAND = $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 .PHONY: synth floorplan global-place place cts global-route route eco final final-picture clock-picture handoff ci-place placed-odb flow-rtl-list
 
@@ -144,10 +141,13 @@ global-route: cts
 route: global-route
 	@$(call flow_stage,route,$(FLOW_ROUTE_INPUTS),$(FLOW_RESULTS)/5_route.odb,$(FLOW_ROUTE_COMMAND))
 
+# the ECO is kept out of the chain to the final stage: on the routed block of
+# dc59df6 its detailed route ended its first pass with 2,420,730 violations
+# after 30 hold buffers, so the final stage takes the router's database
 eco: route
 	@$(call flow_stage,eco,$(FLOW_ECO_INPUTS),$(FLOW_RESULTS)/5_4_eco.odb,$(FLOW_ECO_COMMAND))
 
-final: eco
+final: route
 	@$(call flow_stage,final,$(FLOW_FINAL_INPUTS),$(FLOW_RESULTS)/6_final.gds,$(FLOW_FINAL_COMMAND))
 
 # picture of the routed block for the record
