@@ -449,8 +449,9 @@ resistance. It comes within 2.6% of the rules on every layer. The clock-tree
 step estimates clock wires with ``set_wire_rc -clock -layer``, which takes the
 fitted values of the layer that ``flow/cts_setup.tcl`` names.
 
-The fit is measured on the next full run. What the fitted values give on run
-6368343 itself is a prediction only:
+The fit was measured on run a01a42c (run record Third sign-off run), the
+next full run after the fit. What the fitted values give on run 6368343
+itself is a prediction only:
 
 .. list-table::
    :header-rows: 1
@@ -459,43 +460,46 @@ The fit is measured on the next full run. What the fitted values give on run
      - platform values, global route of 6368343 (measured)
      - fitted values, global route of 6368343 (prediction)
      - fitted values and adjustments, repeat global route of 6368343 (prediction)
-     - next full run
+     - fitted values and adjustments, run a01a42c (measured)
    * - M2
      - +85.6%
      - +23.3%
      - -4.9%
-     - not measured
+     - +25.9%
    * - M3
      - +10.6%
      - +10.8%
      - -3.5%
-     - not measured
+     - +16.6%
    * - M4
      - -3.2%
      - -17.8%
      - +7.0%
-     - not measured
+     - -10.2%
    * - M5
      - +4.8%
      - -18.1%
      - +11.6%
-     - not measured
+     - -18.3%
    * - M6
      - +0.5%
      - -2.0%
      - +0.3%
-     - not measured
+     - -4.5%
    * - M7
      - -21.2%
      - -41.0%
      - -2.3%
-     - not measured
+     - -43.7%
 
 The third column is the repeat route as it came out of the router, without the
 scaling to the run's own global route. With that scaling it is zero on every
-layer by construction. The next run routes the clock trunk and the upper tree
-levels on M6 and M7 instead of M4 to M7, which moves length between layers
-that this run did not see. The check's split of each net's extraction over its
+layer by construction. Run a01a42c kept the clock range at M4 to M7, and its
+clock trunk went mostly onto M4 and M5, so length moved between layers in a
+way that the fit did not see. On that run M6 met the 5% and M2 came from
++85.6% to +25.9%, while M3, M4, M5 and M7 missed, M7 by -43.7%. The 200
+worst setup slacks differed by +17.9 ps on average and +49.3 ps at worst
+(global route less sign-off), against -26.0 and -62.5 ps on run 6368343. The check's split of each net's extraction over its
 layers is itself an attribution: a least-squares fit of the 75,692 net totals
 on their routed lengths gives 0.174 and 0.159 fF/um on M2 and M3 against the
 check's 0.162 and 0.169.
@@ -524,49 +528,49 @@ came from an estimate of skew, detours and derates, without a run.
      - stage worst slack, 6368343 (ps)
      - change to sign-off, 6368343, mean and worst (ps)
      - margin (ps)
-     - next full run
+     - stage worst slack, run a01a42c (ps)
    * - placement
      - setup
      - 100
      - -33.5
      - -6.6, +363.7 on 342 endpoints
      - 365
-     - not measured
+     - -21.8, missed
    * - placement
      - hold
      - not repaired
      - -19.2
      - -25.5, +80.6 on 399 endpoints
      - not repaired
-     - not measured
+     - -19.3, not repaired
    * - clock-tree synthesis
      - setup
      - 45
      - -652.6
      - -209.1, +28.7 on 332 endpoints
      - 30
-     - not measured
+     - 27.3, missed
    * - clock-tree synthesis
      - hold
      - 20
      - -46.3
      - -5.8, +45.4 on 368 endpoints
-     - 50
-     - not measured
+     - 40
+     - 13.0, missed
    * - global routing
      - setup
      - 15
      - -26.7
      - -30.3, +3.2 on 246 endpoints
      - 15
-     - not measured
+     - 22.7, met
    * - global routing
      - hold
      - 10
      - +2.1
      - 0.0, +29.9 on 309 endpoints
-     - 30
-     - not measured
+     - 25
+     - 19.5, missed
 
 The placement setup figure comes from input-port paths. Of the 61 endpoints
 that lost more than 100 ps after placement, 60 start at an input port

@@ -225,10 +225,65 @@ design area that OpenROAD reports (macros, taps and cells).
      - 0
      - 0 (router)
      - not kept
+   * - lane gates driving their flops, trial (Lane gates driving their flops)
+     - placement and flow of dc59df6, 372 gates left out of the tree builder
+     - clock tree, stopped before repair
+     - not measured
+     - not measured
+     - not measured
+     - not run
+     - not run
+     - not kept
+   * - designed trunk, clean run (Third sign-off run)
+     - dc59df6
+     - clock tree, repaired
+     - 27.3
+     - not kept
+     - 13.0
+     - not run
+     - not run
+     - not kept
+   * - designed trunk, clean run (Third sign-off run)
+     - dc59df6
+     - global route
+     - 22.7
+     - not kept
+     - 19.5
+     - 0
+     - not run
+     - not kept
+   * - hold ECO, functional round (Hold ECO in the clean run of dc59df6)
+     - dc59df6
+     - ECO detailed route, stopped after its first pass with 2,420,730 violations
+     - -0.8 before the change
+     - -0.8 before the change
+     - -29.7 before the change
+     - not run
+     - not reached
+     - not measured
+   * - final stage (Third sign-off run)
+     - a01a42c, routed database of dc59df6
+     - final report, the flow's extraction
+     - -23.9
+     - -947.2
+     - -33.5
+     - 0
+     - 0 (router)
+     - 41,014
+   * - third sign-off (Third sign-off run)
+     - a01a42c, routed database of dc59df6
+     - sign-off command
+     - -19.7
+     - -701.6
+     - -33.5 (func), -61.2 (shift, FF)
+     - 0
+     - 0 (routing), pass (deck)
+     - 41,014
 
 The records are ``place_first.rst``, ``place_second.rst``, ``cts_first.rst``,
 ``cts_second.rst``, ``cts_third.rst``, ``route_first.rst``, ``signoff_first.rst``,
-``signoff_second.rst``, ``cts_trunk.rst`` and ``eco_first.rst`` in this folder, and ``signoff.csv`` holds the main
+``signoff_second.rst``, ``cts_trunk.rst``, ``eco_first.rst``, ``cts_direct.rst``,
+``eco_second.rst`` and ``signoff_third.rst`` in this folder, and ``signoff.csv`` holds the main
 figures of the latest sign-off run. From the clock tree
 on, setup and hold are with propagated clocks and after the stage's repair
 unless the row says otherwise. The first sign-off row gives the sign-off

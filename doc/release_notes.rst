@@ -1,0 +1,105 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 of the parity-delta engine is the block as ``make signoff`` builds
+it at commit a01a42c. It is not signed off. Every figure below comes from run
+a01a42c: ``make signoff`` on a clean clone of dc59df6 in an empty build folder,
+resumed in the same checkout at a01a42c, whose two changes touch only the
+final stage, so that the stages up to detailed routing kept their databases
+by content (run record Third sign-off run). A clean checkout of a01a42c
+rebuilds the same database with ``make signoff``.
+
+Contents
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - state in 1.0
+   * - RTL
+     - frozen at 917f012, with the one later change of 25cce7c (Specification,
+       RTL freeze), ``NUM_BANKS`` 8
+   * - specification, Interface, design review, model check
+     - as committed, with the Murphi models passing
+   * - testbench and reference model
+     - twelve runs passing, line coverage 100%, branch coverage 99.03%,
+       mutants 30 of 30 and 19 of 20 in control logic
+   * - constraints
+     - functional and scan shift modes, every exception with its reason
+   * - physical flow
+     - synthesis, scan, floorplan, power grid, placement, designed clock
+       trunk, global and detailed routing and the final stage, each redone
+       when its inputs change
+   * - hand-off views
+     - GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF, the SDC of
+       both modes and a manifest, written by ``make handoff`` and read back by
+       the model check (SS model within 10 ps of the block, 0 failures)
+   * - technology set-up
+     - ``tech/`` as generated, with the correlation and margin tables of
+       Technology measured on run a01a42c
+   * - hold ECO
+     - ``make eco`` is included but is not part of ``make signoff``, since its
+       detailed route does not converge on this block
+
+Sign-off verdict
+~~~~~~~~~~~~~~~~
+
+``signoff run`` on the database of run a01a42c gave SIGNOFF FAIL with 23
+checks passing, slack, clocks and electrical open, and drc and record failing
+on a stale pending row and on moved record figures. The pending list and the
+record were then corrected (7d93f4a and the ``--record`` judgement in run
+record Third sign-off run). ``signoff run --release`` on the same database
+gave::
+
+   SIGNOFF FAIL parity_delta_engine (not signed off): 23 passed; failed: drc, slack, clocks, electrical, record
+
+A release judgement cannot pass while any item is open, so 1.0 is released
+with the open items below.
+
+Open items
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure in run a01a42c
+     - reason
+   * - setup, func, SS
+     - -19.7 ps on 56 endpoints from ``cmd_rsp_ready`` and ``gc_tuser``
+     - input ports whose budget counts from the mean register arrival, with
+       the clock spread after routing
+   * - hold, func and shift
+     - -33.5 ps at FF on 192 endpoints (func), -61.2 ps at FF on 23 scan
+       inputs (shift)
+     - the clock spread after routing, and no hold ECO on the routed block
+   * - clock insertion and skew
+     - 512.3 ps and 119.9 ps at SS against 350 and 80 ps
+     - the trunk takes about 300 ps to the taps in four stages, and the
+       router put it on M4 and M5 where the taps were brought level for M6;
+       three attempts have missed the insertion
+   * - port register skew, clock pin slew
+     - 68.3 ps against 46.85 ps at SS, 166.6 ps against 60 ps at TT on 170
+       pins
+     - as above
+   * - data slew
+     - 321.2 ps against 320 ps at SS on one scan input
+     - not yet traced
+   * - correlation
+     - M2 +25.9%, M3 +16.6%, M4 -10.2%, M5 -18.3%, M6 -4.5%, M7 -43.7%,
+       worst slack difference 49.3 ps
+     - the fit was made on run 6368343, whose clock wires lay on other layers
+   * - stage margins
+     - clock tree 27.3 ps setup against 30 and 13.0 ps hold against 40,
+       global-route hold 19.5 ps against 25, placement -21.8 ps against 365
+     - as in Technology, Margins
+   * - placed cells
+     - 73,515 against an estimate of about 48,000, with 15,464 hold buffers
+     - hold repair at the clock-tree stage on 13,035 endpoints
+
+The figures that rest on the SRAM macros' typical-only model (the SRAM read
+paths, their hold, power and IR drop) are estimates.
