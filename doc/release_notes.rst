@@ -48,17 +48,17 @@ Contents
 Sign-off verdict
 ~~~~~~~~~~~~~~~~
 
-``signoff run`` on the database of run a01a42c gave SIGNOFF FAIL with 23
-checks passing, slack, clocks and electrical open, and drc and record failing
-on a stale pending row and on moved record figures. The pending list and the
-record were then corrected (7d93f4a and the ``--record`` judgement in run
-record Third sign-off run). ``signoff run --release`` on the same database
-gave::
+``signoff run --record`` on the database of run a01a42c gave SIGNOFF OPEN,
+with 24 checks passing and slack, clocks and electrical open (run record
+Third sign-off run). A first judgement before the pending list was corrected
+had failed drc on a stale row and record on figures that had moved.
+``signoff run --release`` on the same database gave::
 
    SIGNOFF FAIL parity_delta_engine (not signed off): 23 passed; failed: drc, slack, clocks, electrical, record
 
-A release judgement cannot pass while any item is open, so 1.0 is released
-with the open items below.
+It ran before the pending list was corrected, so drc failed there on its
+stale row as well. A release judgement cannot pass while any item is open,
+so 1.0 is released with the open items below.
 
 Open items
 ~~~~~~~~~~

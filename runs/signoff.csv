@@ -4,16 +4,16 @@ parity_delta_engine,bench_ingress_gbps,34.152
 parity_delta_engine,bench_patch_gbps,17.076
 parity_delta_engine,bench_workload_window_end_ns,10494.9
 parity_delta_engine,bench_workload_window_start_ns,1859.48
-parity_delta_engine,cell_area_um2,12430.1
+parity_delta_engine,cell_area_um2,12164.5
 parity_delta_engine,core_area_um2,77132.2
 parity_delta_engine,die_area_um2,79559.7
-parity_delta_engine,excepted_endpoints,378
-parity_delta_engine,exceptions,16
-parity_delta_engine,hold_slack_ns,-0.111884
+parity_delta_engine,excepted_endpoints,32506
+parity_delta_engine,exceptions,18
+parity_delta_engine,hold_slack_ns,-0.06116
 parity_delta_engine,max_delays_ns,0.937
 parity_delta_engine,period_ns,0.937
-parity_delta_engine,power_mw,109.962
-parity_delta_engine,setup_slack_ns,0.00544
+parity_delta_engine,power_mw,110.329
+parity_delta_engine,setup_slack_ns,-0.019689
 parity_delta_engine,synth_cells,51868
 parity_delta_engine,timed_endpoints,74688
-parity_delta_engine,wire_length_um,770244
+parity_delta_engine,wire_length_um,746192

@@ -103,7 +103,13 @@ of run 6368343 (cell area 12,165 against 12,430 um2, wire length 746,192
 against 770,244 um, setup -19.7 against +5.4 ps, and 32,506 excepted endpoints
 against 378, which are the scan flop hold exceptions of 653235e). A run with
 ``--record`` on the same database, with the corrected pending list, renews
-``runs/signoff.csv``: RECORD_RESULT
+``runs/signoff.csv``. It ran at 8 threads in 65 minutes, beside CI, and gave::
+
+   PASS  drc          3 of 3 items passed
+   SIGNOFF OPEN parity_delta_engine (not signed off): 24 passed; open: slack, clocks, electrical
+
+This is the sign-off verdict of run a01a42c. The open checks gave the same
+figures as the first judgement.
 
 .. list-table::
    :header-rows: 1
@@ -144,7 +150,8 @@ simulation, equivalence, crossings, structure, routing and LVS.
 
 The same database was judged with ``--release`` at 6 threads beside it:
 ``SIGNOFF FAIL parity_delta_engine (not signed off): 23 passed; failed: drc,
-slack, clocks, electrical, record``. Under the release bars an open check
+slack, clocks, electrical, record``. It ran with the old pending list, so
+drc failed there on its stale row too. Under the release bars an open check
 fails, so the release cannot pass while any row stands in the pending list.
 
 Cells

@@ -26,15 +26,12 @@ along the middle channel and into the channels.
 The design is not signed off. Its figures come from run a01a42c: `make
 signoff` on a clean clone of dc59df6, resumed in the same checkout at
 a01a42c after two fixes to the final stage, which leave the stages up to
-detailed routing unchanged (run record Third sign-off run). Sign-off judged
-that database SIGNOFF FAIL, with 23 checks passing, slack, clocks and
-electrical open, and drc and record failing only on a stale pending row and
-on figures that had moved from the previous record. Both were corrected in
-7d93f4a and the database is judged again with `--record`. Release 1.0 is
-described in doc/release_notes.rst. CI on a clean clone of 0cbc23b with an
-empty HOME passed its six steps in 33 minutes; the later commits change
-documents, the final stage, the pending list and gate models for the own
-checks.
+detailed routing unchanged (run record Third sign-off run). Sign-off judges
+that database SIGNOFF OPEN, with 24 checks passing and slack, clocks and
+electrical open, each miss in signoff/pending with its figure (the
+`--record` judgement after the pending list was corrected in 7d93f4a). Release 1.0 is
+described in doc/release_notes.rst. CI on a clean clone of 4b9baea with an empty HOME passed its six steps in
+33 minutes, beside the `--record` sign-off run.
 
 | target (the specification's) | measured (run a01a42c unless named) | state |
 |---|---|---|
