@@ -32,8 +32,9 @@ precision, so a second run gives identical files.
        fitted to a routed run, beside the platform's values and the extraction
        rules' values
    * - ``global_route.csv``
-     - the global router's layer adjustments, and the per-layer comparison of
-       the routed run that they and ``rc.csv`` are fitted to
+     - the global router's layer adjustments, which the present fit keeps at
+       the measured run's, and the per-layer comparison of the routed run
+       that ``rc.csv`` is fitted to
    * - ``margins.csv``
      - setup and hold margins for placement, clock-tree synthesis and global
        routing, measured on a routed run
@@ -249,7 +250,155 @@ estimate per micron in ``rc.csv`` with the sign-off extraction, whose total for
 each net it splits over the net's layers by routed length times the rules'
 mean capacitance per micron.
 
-The present fit was made on run 2839966 (flow results in
+Present fit, run 5d4b8d0
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Run 5d4b8d0 (run record Clean run of a24c10d with the slew ECO) was the
+first full run with the fit of run 2839966, described below. Its correlation
+check gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - global route (um)
+     - detailed route (um)
+     - length ratio
+     - global route (fF)
+     - extracted (fF)
+     - difference
+   * - M2
+     - 145,002
+     - 91,583
+     - 1.583
+     - 17,748
+     - 14,136
+     - +25.6%
+   * - M3
+     - 278,340
+     - 219,031
+     - 1.271
+     - 37,270
+     - 35,839
+     - +4.0%
+   * - M4
+     - 216,497
+     - 196,351
+     - 1.103
+     - 34,380
+     - 37,463
+     - -8.2%
+   * - M5
+     - 104,828
+     - 101,325
+     - 1.035
+     - 16,364
+     - 18,123
+     - -9.7%
+   * - M6
+     - 133,894
+     - 128,834
+     - 1.039
+     - 22,106
+     - 23,545
+     - -6.1%
+   * - M7
+     - 20,433
+     - 17,209
+     - 1.187
+     - 4,025
+     - 3,225
+     - +24.8%
+
+The fit of 2839966 took each layer's detailed-route length as fixed and moved
+the global route toward it with the layer adjustments. The detailed router
+follows the global router's layer assignment instead. With the M2 adjustment
+raised from 0.46 to 0.61, M2's share of the horizontal global route fell from
+35.0% to 29.3%, and its share of the detailed route from 25.9% to 22.0%, so
+the ratio of global to detailed length on M2 stayed near 1.6 (1.602 on run
+2839966, 1.583 on run 5d4b8d0). The other layers' ratios moved by 0.4% to
+7.3%. The two runs also differ in netlist (about 26,000 against 14,900 hold
+buffers of the clock-tree stage), so this is a comparison of two runs, not a
+controlled trial.
+
+The present fit keeps the run's adjustments and sets each layer's resistance
+and capacitance per micron to the extraction's totals over that layer's
+length in the run's own global route. On run 5d4b8d0 it matches the
+extraction exactly by construction. It holds on the next run as far as each
+layer's ratio of global to detailed length and its extraction per micron stay
+as they were, and it is measured there. The repeat global route of the run's
+database is still made and recorded, with the run's adjustments, and it no
+longer enters the fit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - R, present fit (ohm/um)
+     - C, present fit (fF/um)
+     - R, fit of 2839966 (ohm/um)
+     - C, fit of 2839966 (fF/um)
+     - adjustment
+   * - M1
+     - 29.01
+     - 0.1386
+     - 40.31
+     - 0.1933
+     - 0.25
+   * - M2
+     - 19.38
+     - 0.0975
+     - 24.00
+     - 0.1224
+     - 0.61
+   * - M3
+     - 25.18
+     - 0.1288
+     - 26.25
+     - 0.1339
+     - 0.37
+   * - M4
+     - 16.63
+     - 0.1730
+     - 15.51
+     - 0.1588
+     - 0.00
+   * - M5
+     - 18.48
+     - 0.1729
+     - 17.12
+     - 0.1561
+     - 0.12
+   * - M6
+     - 11.52
+     - 0.1759
+     - 11.01
+     - 0.1651
+     - 0.05
+   * - M7
+     - 10.68
+     - 0.1578
+     - 13.42
+     - 0.1970
+     - 0.21
+
+The clock-tree step estimates the trunk with the M6 and M7 values, so its
+estimate of the trunk falls with this fit (M7 20% lower in both resistance
+and capacitance per micron, M6 5% and 7% higher). On run 5d4b8d0, a timing
+session of the global-route database on its own estimates and one of the
+final database on the sign-off extraction, each with the slow corner alone,
+gave on the 200 worst setup endpoints of sign-off clock arrivals 42.5 ps
+(launch) and 39.4 ps (capture) earlier at sign-off than at the global route,
+and data paths 14.2 ps slower; the present fit lowers the M7 estimate and
+raises M4 to M6, which acts on both.
+
+The correlation check's slack part on run 5d4b8d0 is given in Margins with the
+stage figures.
+
+Fit of run 2839966
+^^^^^^^^^^^^^^^^^^
+
+The fit of run 2839966, in force on run 5d4b8d0, was made on run 2839966 (flow results in
 ``build/flow/results/asap7/parity_delta_engine/base``, sign-off extraction in
 ``build/signoff/full/parasitics``), whose global route used the values and
 adjustments of the previous fit, made on run 6368343. The length ratio is the
@@ -339,8 +488,8 @@ per micron is 14%, 23% and 41% under the extraction's per routed micron.
 Before any fit, with the platform's values, run 6368343 gave +85.6% on M2
 and -21.2% on M7.
 
-``tech_setup.py`` fits the adjustments of M2 to M7 so that each layer's share
-of its direction follows the detailed route. It takes a layer's share to scale
+For that fit, ``tech_setup.py`` fitted the adjustments of M2 to M7 so that each layer's share
+of its direction would follow the detailed route. It takes a layer's share to scale
 with its free capacity, one less the adjustment, and keeps each direction's
 total capacity, so that the two-dimensional route is not changed. M1, the pin
 layer, keeps its adjustment. An adjustment cannot go below zero, so a layer
@@ -675,38 +824,37 @@ made the run, since the stage timing must estimate as that run did:
    ``scripts/signoff_endpoints.py`` takes the sign-off side from the sign-off
    timing's own tables, as the worst functional-mode slack of each endpoint
    at SS and FF, and fails on a table that is missing, unparsed or unfinished.
-3. ``MEASURE=global_route`` repeats the global route of ``5_1_grt.odb`` twice,
-   with the run's adjustments and with those that ``make tech`` fits, given
-   as ``layer,adjustment`` files in ``ADJUSTMENTS`` and the run's
-   ``set_routing_layers`` arguments in ``ROUTING_LAYERS``. The repeat is made
-   on a copy whose clock nets below the trunk are typed as signals by
-   ``clock_nets_demote`` of ``flow/clock_nets.tcl``, as the flow has them while
-   it routes, because ``5_1_grt.odb`` holds them as clock nets again.
-   ``tech_setup.py`` stops when the fixture's repeat used other adjustments
-   than it fits, so the first pass writes the fixture with the run's
-   adjustments in both places, and ``make tech`` then fails and names the
-   adjustments to route.
+3. ``MEASURE=global_route`` repeats the global route of ``5_1_grt.odb`` with
+   the run's adjustments, given as a ``layer,adjustment`` file in
+   ``ADJUSTMENTS``, and the run's ``set_routing_layers`` arguments in
+   ``ROUTING_LAYERS``. The repeat is made on a copy whose clock nets below the
+   trunk are typed as signals by ``clock_nets_demote`` of
+   ``flow/clock_nets.tcl``, as the flow has them while it routes, because
+   ``5_1_grt.odb`` holds them as clock nets again. It is recorded beside the
+   run's own global route and does not enter the fit; ``tech_setup.py`` stops
+   when the recorded repeat used other adjustments than the run's.
 4. ``tech_setup.py --measure`` writes ``tests/fixtures/layer_correlation.csv``
    and ``tests/fixtures/stage_degradation.csv``, and ``make tech`` and ``make
    tech-check`` follow.
 
-For run 2839966::
+For run 5d4b8d0, with the lengths written by ``scripts/wire_layers.tcl`` as
+``make correlation-check`` writes them::
 
    python3 scripts/signoff_endpoints.py build/signoff/full/timing signoff.csv
-   python3 scripts/tech_setup.py --measure --run "2839966 (...)" \
-     --global-lengths build/physchecks/correlation/global_lengths.csv \
-     --routed-lengths build/physchecks/correlation/routed_lengths.csv \
+   python3 scripts/tech_setup.py --measure --run "5d4b8d0 (...)" \
+     --global-lengths global_lengths.csv --routed-lengths routed_lengths.csv \
      --vias vias.csv --spef build/signoff/full/parasitics/SS.spef \
-     --adjustments run_adjustments.csv --trial-adjustments fitted_adjustments.csv \
-     --trial-base trial_run.csv --trial trial_fitted.csv \
+     --adjustments run_adjustments.csv --trial-adjustments run_adjustments.csv \
+     --trial-base trial_run.csv --trial trial_run.csv \
      --endpoints placement=placement.csv --endpoints cts=cts.csv \
      --endpoints global_route=global_route.csv --signoff-endpoints signoff.csv
 
 The fit is then measured by ``make correlation-check`` and ``make
 stage-margin-check`` on the next full run, never on the run it was fitted to.
 ``tests/cases/correlation_m5_high.spef``, the correlation check's bad input,
-holds 102% of the estimate in ``rc.csv`` on every layer but M5 (120%), so it
-is updated with each new fit.
+holds 102% of the estimate in ``rc.csv`` on every layer but M5 (120%). It is
+written by ``scripts/correlation_case.py`` in ``make tech``, and ``make
+tech-check`` fails when it differs from a fresh generation.
 
 Constraints
 -----------

@@ -13,12 +13,16 @@ FLOORPLAN_CHECK = env FLOW_HOME=$(FLOW_HOME) FLOW_CONFIG=flow/config.mk SCAN_CHA
 
 tech:
 	python3 scripts/tech_setup.py --platform $(TECH_PLATFORM) --out tech
+	python3 scripts/correlation_case.py --rc tech/rc.csv --out tests/cases/correlation_m5_high.spef
 
 # the committed set-up must equal a fresh generation from the installed kit
 tech-check:
 	rm -rf $(TECH_FRESH)
 	python3 scripts/tech_setup.py --platform $(TECH_PLATFORM) --out $(TECH_FRESH)
 	@diff -r tech $(TECH_FRESH) || { echo "tech/ differs from a fresh generation: run make tech"; exit 1; }
+	python3 scripts/correlation_case.py --rc tech/rc.csv --out $(TECH_FRESH)/correlation_m5_high.spef
+	@diff tests/cases/correlation_m5_high.spef $(TECH_FRESH)/correlation_m5_high.spef || \
+		{ echo "tests/cases/correlation_m5_high.spef differs from a fresh generation: run make tech"; exit 1; }
 	@echo "tech/ matches a fresh generation"
 
 floorplan-check:
