@@ -141,3 +141,14 @@ with no violation. Two data pins over the slew limit stayed open, and ``clk``
 insertion is 420.1 ps (run record Clean run of 47106f4 with the hold ECO).
 That database is not released: the slew pins are open, and the own checks
 for insertion, correlation and stage margins miss.
+
+A clean run with the fit of run 2839966 and the ECO's slew repair (stages to
+the global route at a24c10d, the ECO and sign-off at 5d4b8d0, with unchanged
+stage inputs) passed every check of sign-off on its database: setup and hold
+in both modes at every corner, the clock checks, and no pin over a slew or
+capacitance limit. Its verdict failed only on the stale electrical pending
+row and on the record of cell area and wire length, which a partial run on
+the same database settled (run record Clean run of a24c10d with the slew
+ECO). That database is not released either: no whole sign-off run has judged
+it with the corrected list, and the own checks for insertion (426.8 ps),
+correlation and stage margins miss.

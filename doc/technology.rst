@@ -392,8 +392,10 @@ gave on the 200 worst setup endpoints of sign-off clock arrivals 42.5 ps
 and data paths 14.2 ps slower; the present fit lowers the M7 estimate and
 raises M4 to M6, which acts on both.
 
-The correlation check's slack part on run 5d4b8d0 is given in Margins with the
-stage figures.
+The correlation check's slack part on run 5d4b8d0: of the 243 endpoints among
+the 200 worst setup slacks of each side, 40 differ by more than 15 ps; the
+global route less sign-off is +5.2 ps on average and +49.1 ps at worst, at
+``dispatcher.ingress_register.lanes[2].value[71]$_DFF_P_/D``.
 
 Fit of run 2839966
 ^^^^^^^^^^^^^^^^^^
@@ -699,9 +701,74 @@ alone. The global-route setup margin is never below the specification's
 15 ps. The planned margins came from an estimate of skew, detours and
 derates, without a run.
 
-The previous margins were measured on run 6368343 and were in force on runs
-a01a42c and 2839966. The present ones are measured on run 2839966, whose
-stages estimated with the previous fit.
+The margins of run 6368343 were in force on runs a01a42c, 2839966 and
+e2f4137, and those of run 2839966 on run 5d4b8d0. The present ones are
+measured on run 5d4b8d0, whose stages estimated with the fit of 2839966, and
+the table below gives them first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - check
+     - stage worst slack, 5d4b8d0 (ps)
+     - margin then in force (ps)
+     - change to sign-off, 5d4b8d0, mean and worst (ps)
+     - present margin (ps)
+   * - placement
+     - setup
+     - -21.8, missed
+     - 205
+     - +95.2, +383.0 on 384 endpoints
+     - 385
+   * - placement
+     - hold
+     - -19.3
+     - not repaired
+     - -34.3, +102.7 on 387 endpoints
+     - not repaired
+   * - clock-tree synthesis
+     - setup
+     - -20.7, missed
+     - 35
+     - -24.3, +55.4 on 329 endpoints
+     - 60
+   * - clock-tree synthesis
+     - hold
+     - 13.3, missed
+     - 65
+     - +7.6, +62.9 on 299 endpoints
+     - 65
+   * - global routing
+     - setup
+     - 21.9, missed
+     - 30
+     - +3.5, +49.1 on 242 endpoints
+     - 50
+   * - global routing
+     - hold
+     - 37.8, missed
+     - 40
+     - -1.8, +23.1 on 301 endpoints
+     - 25
+
+The stage worst slacks are those of ``make stage-margin-check``, which times
+each database at both corners on the stage's own estimates. The flow's own
+stage reports gave +11.96 ps setup and +11.16 ps hold at the clock tree and
++30.18 ps and +37.79 ps at the global route; the difference between the two
+was not traced. The worst clock-tree hold change, +62.9 ps, is again at a
+dispatcher transport register. A timing session of each database with the
+fast corner alone (``4_cts.odb`` on placement estimates, the final database on
+the sign-off extraction) put the data paths of the worst of them, from the
+ingress register to the transport register, 22 to 30 ps slower at the clock
+tree than at sign-off, and their clock arrivals 11 to 23 ps later. The worst
+global-route setup changes are again at ingress register inputs; on the 200
+worst setup endpoints of sign-off the global route put both clock arrivals
+about 40 ps later and the data 14 ps earlier than sign-off (Present fit, run
+5d4b8d0).
+
+The margins before those were measured on run 2839966, whose stages
+estimated with the fit of 6368343.
 
 .. list-table::
    :header-rows: 1

@@ -361,11 +361,20 @@ design area that OpenROAD reports (macros, taps and cells).
      - 0
      - pass
      - 79,560 die, 12,141 cells
+   * - clean run of a24c10d with the slew ECO (Clean run of a24c10d with the slew ECO), sign-off's own figures
+     - a24c10d to the global route, a336543 for the detailed route, 5d4b8d0 from the ECO (same stage inputs)
+     - sign-off
+     - 7.2
+     - 0
+     - 3.7 (shift), 34.5 (func)
+     - 0
+     - pass
+     - 79,560 die, 13,275 cells
 
 The records are ``place_first.rst``, ``place_second.rst``, ``cts_first.rst``,
 ``cts_second.rst``, ``cts_third.rst``, ``route_first.rst``, ``signoff_first.rst``,
 ``signoff_second.rst``, ``cts_trunk.rst``, ``eco_first.rst``, ``cts_direct.rst``,
-``eco_second.rst``, ``signoff_third.rst``, ``rebuild_gr.rst``, ``clock_layers.rst``, ``tap_balance.rst``, ``signoff_fourth.rst`` and ``signoff_fifth.rst`` in this folder, and ``signoff.csv`` holds the main
+``eco_second.rst``, ``signoff_third.rst``, ``rebuild_gr.rst``, ``clock_layers.rst``, ``tap_balance.rst``, ``signoff_fourth.rst``, ``signoff_fifth.rst`` and ``signoff_sixth.rst`` in this folder, and ``signoff.csv`` holds the main
 figures of the latest sign-off run. From the clock tree
 on, setup and hold are with propagated clocks and after the stage's repair
 unless the row says otherwise. The first sign-off row gives the sign-off

@@ -4,7 +4,7 @@ parity_delta_engine,bench_ingress_gbps,34.152
 parity_delta_engine,bench_patch_gbps,17.076
 parity_delta_engine,bench_workload_window_end_ns,10494.9
 parity_delta_engine,bench_workload_window_start_ns,1859.48
-parity_delta_engine,cell_area_um2,12164.5
+parity_delta_engine,cell_area_um2,13275.3
 parity_delta_engine,core_area_um2,77132.2
 parity_delta_engine,die_area_um2,79559.7
 parity_delta_engine,excepted_endpoints,32506
@@ -16,4 +16,4 @@ parity_delta_engine,power_mw,110.329
 parity_delta_engine,setup_slack_ns,0.021424
 parity_delta_engine,synth_cells,51868
 parity_delta_engine,timed_endpoints,74688
-parity_delta_engine,wire_length_um,746192
+parity_delta_engine,wire_length_um,761141
