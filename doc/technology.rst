@@ -729,34 +729,57 @@ the table below gives them first.
      - not repaired
    * - clock-tree synthesis
      - setup
-     - -20.7, missed
+     - -16.0, missed
      - 35
-     - -24.3, +55.4 on 329 endpoints
+     - -20.8, +55.4 on 336 endpoints
      - 60
    * - clock-tree synthesis
      - hold
-     - 13.3, missed
+     - 11.2, missed
      - 65
-     - +7.6, +62.9 on 299 endpoints
+     - +7.5, +62.9 on 299 endpoints
      - 65
    * - global routing
      - setup
-     - 21.9, missed
+     - 26.3, missed
      - 30
-     - +3.5, +49.1 on 242 endpoints
+     - +6.2, +49.1 on 246 endpoints
      - 50
    * - global routing
      - hold
      - 37.8, missed
      - 40
-     - -1.8, +23.1 on 301 endpoints
+     - -1.9, +23.1 on 301 endpoints
      - 25
 
 The stage worst slacks are those of ``make stage-margin-check``, which times
 each database at both corners on the stage's own estimates. The flow's own
 stage reports gave +11.96 ps setup and +11.16 ps hold at the clock tree and
-+30.18 ps and +37.79 ps at the global route; the difference between the two
-was not traced. The worst clock-tree hold change, +62.9 ps, is again at a
++30.18 ps and +37.79 ps at the global route. Part of the difference was traced
+on the next run, of 0e2bdc3: the port budgets refer to the register nearest
+the mean clock arrival (``at_mean_arrival`` of the constraints), and that
+register is chosen when the constraints are read. The stage check read them
+before its parasitics, so it chose a register 5 to 7 ps early
+(``banks[2].slice.request_register.lanes[7].value[240]``, 380.6 ps at SS
+midway between its early and late arrival, against a mean of 387.4 ps on
+that run's ``4_cts.odb``; its late arrival, which sets the setup budget, is
+8.6 ps before that of the register chosen on the estimate), where sign-off
+chooses on its extraction and the flow on its last estimate (there
+``banks[3].slice.capture_register.lanes[6].value[204]``, 388.3 ps). The
+timing session now reads the constraints again once its parasitics are in
+place. On that database the worst clock-tree setup then reads 11.2 ps in
+place of 19.8 ps, with the flow's report at 27.6 ps. The rest, 16.4 ps, is
+not traced. The flow's report comes before the shift-mode hold session
+(``flow/shift_hold.tcl``), which adds its hold buffers and legalizes the
+placement again, while the check times the database after it. The worst
+path is an input path, ``host_tdata[207]`` through three hold buffers of the
+functional repair to an ingress entry register. The clock-tree stage now
+reports the functional setup and hold after the shift-mode session as the
+check times them (``build/flow/cts_after_shift.log``). The figures in the
+table above are of the present timing session, with the constraints read
+again; those of the stage check in run 5d4b8d0 itself were -20.7 ps and
+13.3 ps at the clock tree and 21.9 ps and 37.8 ps at the global route, and
+the margins came out the same both ways. The worst clock-tree hold change, +62.9 ps, is again at a
 dispatcher transport register. A timing session of each database with the
 fast corner alone (``4_cts.odb`` on placement estimates, the final database on
 the sign-off extraction) put the data paths of the worst of them, from the
@@ -845,6 +868,17 @@ clock arrival at the clock tree and hold repair adds delay cells there. On run
 6368343, 60 of the 61 such endpoints started at an input port. No placement
 meets a 205 ps margin, so ``make stage-margin-check`` fails at placement until
 these paths lose less.
+
+On run 5d4b8d0 the worst placement change, +383.0 ps, is at
+``host_port.entries[1].entry_register.lanes[6].value[223]``, an ingress entry
+register fed from ``host_tdata[207]``. On the ``4_cts.odb`` of the run of
+0e2bdc3 the same input path is the clock tree's worst setup path (11.2 ps):
+between the port and the register it holds three HB4xp67 hold buffers of the
+clock-tree stage's functional repair and an HB3xp67 in place of the input
+buffer, 387 ps at SS and 154 ps at FF, and the last of them drives two loads.
+That register's own hold slack there is 130.6 ps at FF. The placement margin
+therefore measures the hold delay that the clock-tree repair puts on input
+paths under its 65 ps margin, not an estimate that placement could improve.
 
 Scan inputs (SI) are repaired in the shift mode to a planned 10 ps. Their
 functional-mode check is described under Scan flop timing checks. Their worst

@@ -43,7 +43,7 @@ FLOW_GLOBAL_PLACE_INPUTS = $(FLOW_STAMPS)/floorplan flow/stages/place.mk flow/pi
 FLOW_PLACE_INPUTS = $(FLOW_STAMPS)/global_place flow/report_place.tcl
 FLOW_CTS_INPUTS = $(FLOW_STAMPS)/place flow/stages/cts.mk tech/margins.csv flow/cts_setup.tcl flow/clock_trunk.tcl flow/post_cts.tcl \
 	flow/clock_nets.tcl flow/clock_leaves.tcl flow/balance_clocks.tcl flow/memory_clocks.tcl flow/scan_order.tcl \
-	flow/shift_hold.tcl flow/shift_case.tcl $(SHIFT_SDC_FILE)
+	flow/shift_hold.tcl flow/shift_case.tcl $(SHIFT_SDC_FILE) scripts/stage_slack.tcl scripts/timing_session.tcl
 FLOW_GLOBAL_ROUTE_INPUTS = $(FLOW_STAMPS)/cts flow/stages/route.mk flow/global_route_setup.tcl flow/clock_nets.tcl flow/post_global_route.tcl \
 	tech/global_route.csv
 FLOW_ROUTE_INPUTS = $(FLOW_STAMPS)/global_route flow/pre_detail_route.tcl flow/post_detail_route.tcl
@@ -92,9 +92,17 @@ FLOW_PLACE_COMMAND = $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 margin = $(shell awk -F, '$$1 == "$(1)" {print $$$(2)}' tech/margins.csv)
 stage_margins = SETUP_SLACK_MARGIN=$(call margin,$(1),2) HOLD_SLACK_MARGIN=$(call margin,$(1),3)
 
+# the flow's own report of the tree stage comes before the shift-mode hold
+# session, which changes the database; the functional timing after it is
+# taken as the stage margin check takes it, at both corners
 FLOW_CTS_COMMAND = $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(call stage_margins,cts) do-4_1_cts && \
 	$(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" SCAN_HOLD_MARGIN=$(call margin,scan_shift,3) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl \
 		RUN_LOG_NAME_STEM=4_2_shift_hold && \
+	env STAGE_ODB=$(FLOW_RESULTS)/4_1_cts.odb STAGE_CLOCK_TREE=1 STAGE_PARASITICS=placement FLOW_HOME=$(FLOW_HOME) \
+		FUNC_SDC_FILE=$(FUNC_SDC_FILE) openroad -no_init -no_splash -threads 8 -exit scripts/stage_slack.tcl \
+		> $(FLOW_BUILD)/cts_after_shift.log 2>&1 && \
+	sed -n 's/^\(setup\|hold\)_slack_ps /functional \1 slack after the shift-mode session, ps: /p' $(FLOW_BUILD)/cts_after_shift.log && \
+	[ $$(grep -c '^\(setup\|hold\)_slack_ps ' $(FLOW_BUILD)/cts_after_shift.log) -eq 2 ] && \
 	$(ORFS) do-4_cts
 
 FLOW_GLOBAL_ROUTE_COMMAND = $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(call stage_margins,global_route) do-5_1_grt

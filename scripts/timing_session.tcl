@@ -33,7 +33,7 @@ read_db $database
 set ::clock_tree_built $clock_tree_built
 read_sdc $::env(FUNC_SDC_FILE)
 
-# parasitics, after the constraints so that their loads are in place
+# parasitics, after the constraints, which tell the estimate the clock nets
 source [file join [file dirname [file dirname [file normalize [info script]]]] flow set_rc.tcl]
 switch $parasitics {
   placement {
@@ -98,3 +98,11 @@ switch $parasitics {
     puts "unannotated drivers, none with a load: $count"
   }
 }
+
+# the constraints again: the port budgets refer to the register nearest the
+# mean clock arrival, chosen when the constraints are read, and sign-off
+# chooses it on its extraction; read once without parasitics, the choice
+# moved the worst clock-tree setup slack of run 0e2bdc3 by 8.6 ps
+array unset ::clock_arrival::chosen
+read_sdc $::env(FUNC_SDC_FILE)
+

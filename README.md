@@ -102,11 +102,15 @@ Open, with what is known of each:
   review M3), and the trees below the taps (M2) are unchanged.
 - Correlation and stage margins miss as the table gives, against the fit
   and the margins of run 2839966. Both were derived again from run 5d4b8d0
-  and wait for the next full run. The placement setup margin (385 ps) comes
-  from input-port paths whose budgets move at the clock tree; no placement
-  meets it. The stage check's own timing of the clock-tree and global-route
-  databases reads setup 32 and 8 ps lower than the flow's stage reports; the
-  difference is not traced.
+  and wait for the next full run. The placement setup margin (385 ps) is the
+  hold delay that the clock-tree repair puts on input paths under its 65 ps
+  hold margin (387 ps at SS on the worst of them); no placement meets it.
+  The stage check read the clock-tree and global-route databases of run
+  5d4b8d0 32 and 8 ps lower in setup than the flow's stage reports. Part of
+  that is traced (Technology, Margins): the check chose the port budgets'
+  reference register before its parasitics were in place, and now reads the
+  constraints again after them; on the run of 0e2bdc3 that moved the
+  clock-tree figure by 8.6 ps, and 16.4 ps of difference is left, not traced.
 - Placed cells: about 26,000 hold buffers come from the clock-tree stage's
   65 ps margin, which run 5d4b8d0 measured again (62.9 ps, at the inputs of
   dispatcher transport registers whose data paths the placement estimate
