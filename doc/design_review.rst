@@ -690,3 +690,80 @@ stay within -18.4 and +11.3 ps of their mean at every corner, and the 50
 ``apb_pclk`` port registers within 11.5 ps of theirs, against 46.85 ps. Hold
 at FF meets after repair. Nothing of the review was checked on extracted
 parasitics or in the shift mode.
+
+The seventh change trims each SRAM clock chain in the functional round of the
+hold ECO, on the extraction of the routed block (Clocking, SRAM clocks). It was
+reviewed against the requirements and the changed SRAM clocks section, on the
+routed database of the run of 0e2bdc3 before its ECO, with a trial of the
+round, and on the sign-off clock report of run 5d4b8d0. The fixes below were
+then timed on the same database in a session of the round's trim alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 10 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - Sign-off read the FIFO SRAMs 1.6 to 1.9 ps earlier than the ECO's
+       extraction on run 5d4b8d0 and 0.8 to 0.9 ps earlier on the run of
+       0e2bdc3, so a FIFO SRAM at 18.5 ps, inside a trigger window of 11 to
+       19 ps, signs off at 20.1 to 20.4 ps.
+     - medium
+     - Fixed. The trigger window is 11 to 18 ps and the target 14.5 ps; an
+       option in the window is taken before any outside it, and
+       ``BUFx4f`` was added for a finer step (8.7 ps between ``BUFx4`` and
+       ``BUFx5`` on a bank SRAM).
+     - own clock check, SRAM clock offset
+   * - T2
+     - Nothing failed when an SRAM ended outside 10 to 20 ps: the clock check
+       printed the offsets and judged none (run 5d4b8d0: banks[7] 9.3 ps,
+       fifo.macros[2] 33.5 ps, the only failure clock insertion).
+     - medium
+     - Fixed. ``make clock-check`` fails on an SRAM clock outside 10 to
+       20 ps, and its self-test sees it fail on a window ending at -100 ps.
+     - own clock check and its self-test
+   * - T3
+     - A stage inserted and taken out again leaves the SRAM clock net without
+       its extracted wire, so the round read banks[7] at 21.0 ps for an
+       option timed at 18.2 ps, and the FIFO SRAMs 1.6 to 2.0 ps early;
+       their chains needed no stage but got one in the search.
+     - low
+     - Fixed. Stages are added only while no option lies in the window, and
+       every SRAM is read again after the last trim. The reading after a
+       stage taken out still lacks that wire until the route round.
+     - ECO log, memory trim lines
+   * - T4
+     - The new nets kept type SIGNAL in the written database, since the trim
+       copied the type of a net that the global-route set-up had demoted.
+     - low
+     - Fixed. The new net is registered by ``clock_net_created``, and the
+       trial shows it CLOCK after ``clock_nets_restore``.
+     - ECO session
+   * - T5
+     - The launch guard never removed an option (254 to 662 ps of slack), and
+       the SRAM input hold and setup were not guarded: banks[0] lost 7.7 ps
+       of input hold when its clock moved 10.7 ps later.
+     - low
+     - Fixed. The guard covers the launched paths and the input setup and
+       hold of the SRAM.
+     - ECO log, memory trim lines
+   * - T6
+     - The text gave 32.4 to 33.5 ps for the FIFO SRAMs of run 5d4b8d0, where
+       its clock report gives 32.1 to 33.5 ps.
+     - low
+     - Fixed.
+     - none
+
+The review found that these cases hold. On the database and extraction that
+sign-off used for run 5d4b8d0, the trim's offset equals the clock check's for
+all twelve SRAMs. The new buffers were legalized within 7.6 um, no name
+collides, no error of the trim fires on this block, the shift mode is left
+alone, and SRAMs on one tap move each other by 0.4 ps or less. With the fixes,
+the trim on the run of 0e2bdc3 put all twelve SRAMs at 11.3 to 17.6 ps on the
+extraction, with the new nets at their pins' load. Nothing of the change has
+been routed or signed off, so its sign-off offsets are not yet measured.
+

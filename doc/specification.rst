@@ -1058,6 +1058,21 @@ arrival at the flops of its own bank slice or of the FIFO, and its last buffer
 is sized for the finer step. The early offset helps the SRAM input hold and
 the ``rd_out`` path.
 
+The chains are cut on placement estimates, and the routed block can land
+outside the window (the FIFO SRAMs of run 5d4b8d0 were 32.1 to 33.5 ps early
+at sign-off). The functional round of the hold ECO therefore times every SRAM
+clock on the extraction of the routed block (``flow/memory_trim.tcl``).
+Sign-off read the FIFO SRAMs 0.8 to 1.9 ps earlier than that extraction on
+two runs, and the bank SRAMs within 0.3 ps, so a chain is trimmed when its
+SRAM is outside 11 to 18 ps, and aimed at 14.5 ps. It gets up to three
+``BUFx4`` stages beside the SRAM's clock pin and a new size for its last
+buffer, from ``BUFx2`` to ``BUFx6f``. A stage is added only while no option
+lies in the window. The option nearest 14.5 ps in the window is taken, or the
+nearest at all where none is in it, among those that leave the paths
+launched by the SRAM and its setup and hold at its inputs at least 5 ps of
+slack (or the slack they had, if less). The new nets are timed at their
+pins' load until the route round routes them.
+
 Insertion budget
 ~~~~~~~~~~~~~~~~
 

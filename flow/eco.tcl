@@ -81,7 +81,15 @@ extract_for_corners
 report_mode $::env(ECO_INPUT)
 set repair_slew [slew_short]
 
-if { [info exists ::env(ECO_OUTPUT)] && ([hold_slack] < $margin || $repair_slew) } {
+# SRAM clock offsets against the specification's window, in the functional mode
+set memory_outside {}
+if { $mode eq "func" } {
+  source [file join [file dirname [info script]] memory_trim.tcl]
+  set memories [memory_trim_memories]
+  set memory_outside [memory_trim_outside $memories]
+}
+
+if { [info exists ::env(ECO_OUTPUT)] && ([hold_slack] < $margin || $repair_slew || [dict size $memory_outside]) } {
   # nets that an earlier round found short of setup slack in its own mode
   # keep their delay; a hold buffer that mends a miss at FF delays about twice
   # as much at SS (1.8 from the Liberty, and the derates), so a net is held
@@ -112,6 +120,11 @@ if { [info exists ::env(ECO_OUTPUT)] && ([hold_slack] < $margin || $repair_slew)
   source $::env(FASTROUTE_TCL)
   source [file join [file dirname [info script]] global_route_setup.tcl]
   global_route -start_incremental
+
+  # SRAM clock chains first, since they move the hold at the SRAM inputs
+  if { [dict size $memory_outside] } {
+    memory_trim $memories $memory_outside
+  }
 
   # a detailed route can take a detour that the global route's slew repair
   # never saw, so slew is repaired again on the extraction

@@ -62,11 +62,14 @@ clock-check-selftest:
 	@WRONG_SOURCE=$(CLOCK_ODB) WRONG_KIND=clock WRONG_COPY=$(PHYSCHECKS_SELFTEST)/clock.odb $(WRONG_COPY) \
 		> $(PHYSCHECKS_SELFTEST)/clock_copy.log 2>&1 || { cat $(PHYSCHECKS_SELFTEST)/clock_copy.log; exit 1; }
 	@$(call expect_fail,clock,$(CHECK_ENV) CLOCK_ODB=$(PHYSCHECKS_SELFTEST)/clock.odb CLOCK_PARASITICS=placement \
-		$(CHECK_OPENROAD) scripts/clock_check.tcl)
+		CLOCK_MEMORY_EARLY_MAX=-100 $(CHECK_OPENROAD) scripts/clock_check.tcl)
 	@flop=$$(sed -n 's/^wrong copy: \(.*\) clocked from the clk port$$/\1/p' $(PHYSCHECKS_SELFTEST)/clock_copy.log); \
 	grep "^  first " $(PHYSCHECKS_SELFTEST)/clock.log | grep -qF " at $$flop/CLK" && \
 		grep -q "^FAIL clock_skew" $(PHYSCHECKS_SELFTEST)/clock.log || { echo "early flop not caught"; exit 1; }
 	@echo "clock check caught the flop clocked ahead of the tree"
+	@grep -q "^FAIL memory_clock_offset: .*window 10.0 to -100 ps" $(PHYSCHECKS_SELFTEST)/clock.log || \
+		{ echo "SRAM clock offset outside a window ending at -100 ps not caught"; exit 1; }
+	@echo "clock check caught the SRAM clocks outside the window"
 	@awk '/^\*D_NET/ && !dropped {skip = 1; dropped = 1; print "dropped " $$2 > "/dev/stderr"} \
 		skip && /^\*END/ {skip = 0; next} !skip' $(CLOCK_PARASITICS) > $(PHYSCHECKS_SELFTEST)/unannotated.spef \
 		2> $(PHYSCHECKS_SELFTEST)/unannotated_net.txt

@@ -47,7 +47,7 @@ FLOW_CTS_INPUTS = $(FLOW_STAMPS)/place flow/stages/cts.mk tech/margins.csv flow/
 FLOW_GLOBAL_ROUTE_INPUTS = $(FLOW_STAMPS)/cts flow/stages/route.mk flow/global_route_setup.tcl flow/clock_nets.tcl flow/post_global_route.tcl \
 	tech/global_route.csv
 FLOW_ROUTE_INPUTS = $(FLOW_STAMPS)/global_route flow/pre_detail_route.tcl flow/post_detail_route.tcl
-FLOW_ECO_INPUTS = $(FLOW_STAMPS)/route flow/eco.tcl flow/eco_route.tcl flow/shift_case.tcl flow/final_setup.tcl flow/global_route_setup.tcl flow/clock_nets.tcl \
+FLOW_ECO_INPUTS = $(FLOW_STAMPS)/route flow/eco.tcl flow/memory_trim.tcl flow/eco_route.tcl flow/shift_case.tcl flow/final_setup.tcl flow/global_route_setup.tcl flow/clock_nets.tcl \
 	$(FUNC_SDC_FILE) $(SHIFT_SDC_FILE)
 FLOW_FINAL_INPUTS = $(FLOW_STAMPS)/eco flow/final_setup.tcl flow/final_timing.tcl
 

@@ -1,5 +1,7 @@
 set insertion_limit [expr {[info exists ::env(CLOCK_INSERTION_LIMIT)] ? $::env(CLOCK_INSERTION_LIMIT) : 350.0}]
 set skew_limit [expr {[info exists ::env(CLOCK_SKEW_LIMIT)] ? $::env(CLOCK_SKEW_LIMIT) : 80.0}]
+set memory_early_min [expr {[info exists ::env(CLOCK_MEMORY_EARLY_MIN)] ? $::env(CLOCK_MEMORY_EARLY_MIN) : 10.0}]
+set memory_early_max [expr {[info exists ::env(CLOCK_MEMORY_EARLY_MAX)] ? $::env(CLOCK_MEMORY_EARLY_MAX) : 20.0}]
 
 set library_corners slow
 set database $::env(CLOCK_ODB)
@@ -108,8 +110,16 @@ foreach entry [lsort -index 0 -command {apply {{a b} {string compare [get_full_n
     puts [format "  %-30s %6s ps, early by %6s ps against all flip-flops" [get_full_name $pin] [ps $late] [ps $offset_all]]
   }
 }
-if {[llength $offsets]} {
-  puts "  early offset against their own hierarchy [ps [tcl::mathfunc::min {*}$offsets]] to [ps [tcl::mathfunc::max {*}$offsets]] ps"
+if {![llength $memories]} {
+  error "no SRAM clock pin on clk"
+}
+if {[llength $offsets] != [llength $memories]} {
+  report 0 memory_clock_offset "[expr {[llength $memories] - [llength $offsets]}] SRAMs have no flip-flops in their own hierarchy"
+} else {
+  set low [tcl::mathfunc::min {*}$offsets]
+  set high [tcl::mathfunc::max {*}$offsets]
+  report [expr {$low >= $memory_early_min && $high <= $memory_early_max}] memory_clock_offset \
+    "SRAM clock pins early by [ps $low] to [ps $high] ps against the flip-flops of their own hierarchy, window $memory_early_min to $memory_early_max ps"
 }
 
 # apb_pclk, under the same limits

@@ -1,0 +1,203 @@
+# SRAM clock offsets on the extraction, for the functional ECO round. The
+# clock tree stage cuts the chains on placement estimates, which left the FIFO
+# SRAMs of run 5d4b8d0 32.1 to 33.5 ps early at sign-off.
+
+# sign-off read the FIFO SRAMs 0.8 to 1.9 ps earlier than this round's
+# extraction on two runs (banks within 0.3 ps), so a chain is trimmed outside
+# 11 to 18 ps and aimed at 14.5 ps, inside the specification's 10 to 20 ps
+set memory_window_low 11.0
+set memory_window_high 18.0
+set memory_target 14.5
+# slack that a trim must leave on the paths launched by the SRAM and on its
+# inputs, or the slack they had, if less
+set memory_slack_guard 5.0
+set memory_stage_master BUFx4_ASAP7_75t_SL
+set memory_sizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
+set memory_most_stages 3
+
+# the flops of the nearest level of hierarchy above the memory that holds any,
+# which write it, as the clock tree stage and the clock check take them
+proc memory_trim_writers { memory_name } {
+  set levels [split $memory_name .]
+  for { set depth [expr {[llength $levels] - 1}] } { $depth > 0 } { incr depth -1 } {
+    set prefix "[join [lrange $levels 0 [expr {$depth - 1}]] .]."
+    set found {}
+    foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      if { [string equal -length [string length $prefix] $prefix [$inst getName]] &&
+           ![[$inst getMaster] isBlock] } {
+        lappend found $pin
+      }
+    }
+    if { [llength $found] } {
+      return $found
+    }
+  }
+  utl::error FLW 960 "memory trim: no flops above $memory_name"
+}
+
+proc memory_trim_clock_pin { memory } {
+  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
+    if { [[sta::sta_to_db_pin $pin] getInst] eq $memory } {
+      return $pin
+    }
+  }
+  utl::error FLW 961 "memory trim: no clk pin at [$memory getName]"
+}
+
+# late arrivals over both corners, which the slow corner sets
+proc memory_trim_offset { entry } {
+  lassign $entry memory pin writers
+  set arrivals [lmap writer $writers { get_property $writer arrival_max_rise }]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  return [expr {$mean - [get_property $pin arrival_max_rise]}]
+}
+
+# worst slack of the paths that the SRAM launches (setup) and of those that
+# it captures (setup and hold)
+proc memory_trim_slacks { entry } {
+  set memory [lindex $entry 0]
+  set inputs [get_pins -of_objects [get_cells [$memory getName]] -filter "direction == input"]
+  set slacks {}
+  foreach {name from to delay} [list launch [lindex $entry 1] {} max input_setup {} $inputs max \
+                                  input_hold {} $inputs min] {
+    set arguments [expr {$from ne "" ? [list -from $from] : [list -to $to]}]
+    set paths [find_timing_paths {*}$arguments -path_delay $delay -group_path_count 1]
+    if { ![llength $paths] } {
+      utl::error FLW 962 "memory trim: no $name path at [$memory getName]"
+    }
+    dict set slacks $name [get_property [lindex $paths 0] slack]
+  }
+  return $slacks
+}
+
+proc memory_trim_guarded { slacks before } {
+  dict for {name slack} $slacks {
+    if { $slack < min($::memory_slack_guard, [dict get $before $name]) } {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc memory_trim_driver { entry } {
+  set net [get_nets -of_objects [lindex $entry 1]]
+  set drivers [get_pins -of_objects $net -filter "direction == output"]
+  if { [llength $drivers] != 1 } {
+    utl::error FLW 963 "memory trim: clock net of [[lindex $entry 0] getName] has [llength $drivers] drivers"
+  }
+  return [get_cells -of_objects $drivers]
+}
+
+# each SRAM with its clock pin and its writers
+proc memory_trim_memories {} {
+  set memories {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      set pin [memory_trim_clock_pin $inst]
+      dict set memories [$inst getName] [list $inst $pin [memory_trim_writers [$inst getName]]]
+    }
+  }
+  if { ![dict size $memories] } {
+    utl::error FLW 964 "memory trim: no SRAM found"
+  }
+  return $memories
+}
+
+# the SRAMs outside the window, with their offsets
+proc memory_trim_outside { memories } {
+  set outside {}
+  dict for {name entry} $memories {
+    set offset [memory_trim_offset $entry]
+    set state [expr {$offset < $::memory_window_low || $offset > $::memory_window_high ? "outside" : "inside"}]
+    puts [format "memory trim: %s clock %.1f ps before its writers, %s %.0f to %.0f ps" $name $offset $state \
+      $::memory_window_low $::memory_window_high]
+    if { $state eq "outside" } {
+      dict set outside $name $offset
+    }
+  }
+  return $outside
+}
+
+# the options of a chain, stages added and the last buffer's cell, are timed
+# one by one. The one nearest the target inside the window wins, or the one
+# nearest the target where none is inside, among those that keep the guard.
+# A stage is added only while no option is inside the window.
+proc memory_trim_one { name entry } {
+  set memory [lindex $entry 0]
+  set before [memory_trim_slacks $entry]
+  lassign [[$memory findITerm clk] getAvgXY] found x y
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  set prefix [string map {. _ \\ {} [ _ ] _} $name]_clock_trim
+  set added {}
+  set best {}
+  for { set stages 0 } { $stages <= $::memory_most_stages } { incr stages } {
+    if { $stages > 0 } {
+      set buffer ${prefix}_[expr {$stages - 1}]
+      insert_buffer -buffer_cell $::memory_stage_master -net [get_nets -of_objects [lindex $entry 1]] \
+        -load_pins [lindex $entry 1] -location $location -buffer_name $buffer -net_name ${buffer}_net
+      # the command appends a number to the names, so the new buffer is found
+      # as the driver of the SRAM's clock pin
+      set made [memory_trim_driver $entry]
+      if { ![string match ${buffer}* [get_full_name $made]] } {
+        utl::error FLW 967 "memory trim: [$memory getName] is driven by [get_full_name $made], not by the new $buffer"
+      }
+      clock_net_created [sta::sta_to_db_net [get_nets -of_objects [lindex $entry 1]]]
+      lappend added [get_full_name $made]
+    }
+    set driver [memory_trim_driver $entry]
+    set original [get_property [get_lib_cells -of_objects $driver] name]
+    set later_than_window 1
+    set inside 0
+    foreach size $::memory_sizes {
+      replace_cell $driver $size
+      set offset [memory_trim_offset $entry]
+      set slacks [memory_trim_slacks $entry]
+      puts [format "memory trim:   %s with %d buffers added and %s last: %.1f ps before its writers, launch %.1f ps, input setup %.1f ps, input hold %.1f ps" \
+        $name $stages $size $offset {*}[dict values $slacks]]
+      if { $offset >= $::memory_window_low } {
+        set later_than_window 0
+      }
+      if { ![memory_trim_guarded $slacks $before] } {
+        continue
+      }
+      set in_window [expr {$offset >= $::memory_window_low && $offset <= $::memory_window_high}]
+      set inside [expr {$inside || $in_window}]
+      set distance [expr {abs($offset - $::memory_target) - ($in_window ? 1000.0 : 0.0)}]
+      if { $best eq "" || $distance < [lindex $best 3] } {
+        set best [list $stages $size $offset $distance]
+      }
+    }
+    replace_cell $driver $original
+    # further stages only make the SRAM later
+    if { $inside || $later_than_window } {
+      break
+    }
+  }
+  if { $best eq "" } {
+    utl::error FLW 965 "memory trim: no option for $name keeps the slack of its paths"
+  }
+  lassign $best stages size offset
+  set extra [lrange $added $stages end]
+  if { [llength $extra] } {
+    foreach buffer $extra {
+      if { [[ord::get_db_block] findInst $buffer] eq "NULL" } {
+        utl::error FLW 966 "memory trim: buffer $buffer not found"
+      }
+    }
+    remove_buffers {*}$extra
+  }
+  replace_cell [memory_trim_driver $entry] $size
+  puts [format "memory trim: %s gets %d buffers and %s last, %.1f ps before its writers as timed" \
+    $name $stages $size $offset]
+}
+
+# every SRAM read again once all are trimmed; a buffer taken out again leaves
+# its nets without their extracted wires, so these figures can differ from the
+# options' by a few ps until the route round routes them
+proc memory_trim { memories outside } {
+  dict for {name offset} $outside {
+    memory_trim_one $name [dict get $memories $name]
+  }
+  memory_trim_outside $memories
+}
