@@ -15,35 +15,7 @@ set memory_stage_master BUFx4_ASAP7_75t_SL
 set memory_sizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
 set memory_most_stages 3
 
-# the flops of the nearest level of hierarchy above the memory that holds any,
-# which write it, as the clock tree stage and the clock check take them
-proc memory_trim_writers { memory_name } {
-  set levels [split $memory_name .]
-  for { set depth [expr {[llength $levels] - 1}] } { $depth > 0 } { incr depth -1 } {
-    set prefix "[join [lrange $levels 0 [expr {$depth - 1}]] .]."
-    set found {}
-    foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
-      set inst [[sta::sta_to_db_pin $pin] getInst]
-      if { [string equal -length [string length $prefix] $prefix [$inst getName]] &&
-           ![[$inst getMaster] isBlock] } {
-        lappend found $pin
-      }
-    }
-    if { [llength $found] } {
-      return $found
-    }
-  }
-  utl::error FLW 960 "memory trim: no flops above $memory_name"
-}
-
-proc memory_trim_clock_pin { memory } {
-  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
-    if { [[sta::sta_to_db_pin $pin] getInst] eq $memory } {
-      return $pin
-    }
-  }
-  utl::error FLW 961 "memory trim: no clk pin at [$memory getName]"
-}
+source [file join [file dirname [info script]] memory_writers.tcl]
 
 # late arrivals over both corners, which the slow corner sets
 proc memory_trim_offset { entry } {
@@ -94,8 +66,9 @@ proc memory_trim_memories {} {
   set memories {}
   foreach inst [[ord::get_db_block] getInsts] {
     if { [[$inst getMaster] isBlock] } {
-      set pin [memory_trim_clock_pin $inst]
-      dict set memories [$inst getName] [list $inst $pin [memory_trim_writers [$inst getName]]]
+      set pin [memory_clock_pin $inst]
+      set writers [lmap entry [writers [$inst getName]] { lindex $entry 0 }]
+      dict set memories [$inst getName] [list $inst $pin $writers]
     }
   }
   if { ![dict size $memories] } {
