@@ -5,7 +5,113 @@ Release 1.0
 -----------
 
 Release 1.0 of the parity-delta engine is the block as ``make signoff`` builds
-it at commit a01a42c. It is not signed off. Every figure below comes from run
+it at commit c2f5057, whose stage inputs are those of 0e2bdc3. It is signed
+off. Every figure below comes from the run of 0e2bdc3: ``make signoff`` on a
+clean clone of 0e2bdc3 in an empty build folder with an empty HOME, brought
+to c2f5057 after a session stop during the detailed route and resumed in the
+same checkout, which kept every stage up to the global route by its content
+stamp (run record Clean run of 0e2bdc3 with the fit of 5d4b8d0). That run is
+itself the clean build of the release; a second rebuild to the same figures
+has not been run.
+
+Contents
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - state in 1.0
+   * - RTL
+     - frozen at 917f012, with the one later change of 25cce7c (Specification,
+       RTL freeze), ``NUM_BANKS`` 8
+   * - specification, Interface, design review, model check
+     - as committed, with the Murphi models passing
+   * - testbench and reference model
+     - twelve runs passing, line coverage 100%, branch coverage 99.03%,
+       mutants 30 of 30 and 19 of 20 in control logic
+   * - constraints
+     - functional and scan shift modes, every exception with its reason
+   * - physical flow
+     - synthesis, scan, floorplan, power grid, placement, designed clock
+       trunk, global and detailed routing, the hold and slew ECO on the routed
+       block and the final stage, each redone when its inputs change
+   * - hand-off views
+     - GDS, abstract LEF, Liberty at SS, TT and FF, netlists, SPEF, the SDC of
+       both modes and a manifest, written by ``make handoff`` and read back by
+       the model check (0 failures)
+   * - technology set-up
+     - ``tech/`` as generated from the fit of run 5d4b8d0, with its
+       correlation measured on the run of 0e2bdc3 (Technology)
+
+Sign-off verdict
+~~~~~~~~~~~~~~~~
+
+The sign-off command in ``make signoff`` gave::
+
+   SIGNOFF PASS parity_delta_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``signoff run --release`` on the same database, beside it, gave the same
+line. The build folder had no copy of the locked limits beside it, so the lock
+check had nothing to compare there. Setup is +23.2 ps at SS, hold +13.5 ps
+(functional) and +4.3 ps (shift) at FF, the clock pin slew 31.0 ps at TT, the
+port registers within 24.1 ps of their mean, the worst slew 311 ps against
+320 ps, IR drop 1.01% at 111.4 mW, and the record figures within 2%.
+
+Open items
+~~~~~~~~~~
+
+These are the project's own checks that miss, each with its row in the
+pending list. Sign-off does not judge them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure in the run of 0e2bdc3
+     - reason
+   * - ``clk`` insertion
+     - 419.8 ps at SS against 350 ps (skew 37.9 ps, ``apb_pclk`` 311.2 ps
+       and 46.8 ps, met)
+     - the trunk from the pin to the taps takes 224 to 270 ps; four attempts
+       have missed it
+   * - SRAM clock offsets
+     - 9.4 to 25.4 ps early against 10 to 20 ps
+     - the chains are cut on placement estimates; the ECO trim on main is not
+       in 1.0
+   * - correlation, slack part
+     - 36 of 250 worst setup slacks over 15 ps, worst +64.8 ps (capacitance
+       within 1.0% on M2 to M7, met)
+     - one net of 68 loads whose routed delay to its far loads the global
+       route puts 53 ps short
+   * - stage margins
+     - placement setup -21.8 ps against 385 ps, clock tree 11.2 ps setup
+       against 60 ps and 15.7 ps hold against 65 ps, global-route hold
+       24.6 ps against 25 ps
+     - Technology, Margins
+   * - placed cells
+     - 83,940 against an estimate of about 48,000 (limit 96,000)
+     - about 26,000 hold buffers from the clock-tree stage's 65 ps margin
+
+The figures that rest on the SRAM macros' typical-only model (the SRAM read
+paths, their hold, power and IR drop) are estimates.
+
+After 1.0
+---------
+
+Main has changed since 1.0 in ways that no full run has shown yet. The own
+checks' stage timing reads the constraints again once its parasitics are in
+place, and the clock-tree stage reports functional timing after its
+shift-mode session (a4c4441). The ECO's functional round trims the SRAM
+clock chains on the routed block's extraction, and the own clock check fails
+an SRAM clock outside 10 to 20 ps (4245911, 414c271). A rebuild of main
+therefore does not give the figures of 1.0.
+
+Before 1.0
+----------
+
+The first release candidate was the block as ``make signoff`` built it at
+commit a01a42c. It was not signed off. Every figure below comes from run
 a01a42c: ``make signoff`` on a clean clone of dc59df6 in an empty build folder,
 resumed in the same checkout at a01a42c, whose two changes touch only the
 final stage, so that the stages up to detailed routing kept their databases
@@ -16,14 +122,14 @@ record Rebuild of run a01a42c to global route). That it rebuilds the routed
 database and the sign-off figures rests on the stages' content stamps and
 has not been shown by a complete rebuild.
 
-Contents
-~~~~~~~~
+Contents of the candidate
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - state in 1.0
+     - state in the candidate
    * - RTL
      - frozen at 917f012, with the one later change of 25cce7c (Specification,
        RTL freeze), ``NUM_BANKS`` 8
@@ -49,8 +155,8 @@ Contents
      - ``make eco`` is included but is not part of ``make signoff``, since its
        detailed route does not converge on this block
 
-Sign-off verdict
-~~~~~~~~~~~~~~~~
+Verdict of the candidate
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run --record`` on the database of run a01a42c gave SIGNOFF OPEN,
 with 24 checks passing and slack, clocks and electrical open (run record
@@ -62,10 +168,10 @@ had failed drc on a stale row and record on figures that had moved.
 
 It ran before the pending list was corrected, so drc failed there on its
 stale row as well. A release judgement cannot pass while any item is open,
-so 1.0 is released with the open items below.
+so the candidate was given with the open items below.
 
-Open items
-~~~~~~~~~~
+Open items of the candidate
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -109,17 +215,17 @@ Open items
 The figures that rest on the SRAM macros' typical-only model (the SRAM read
 paths, their hold, power and IR drop) are estimates.
 
-After 1.0
----------
+Runs between the candidate and 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The flow on main has changed at the clock-tree and global-route stages
-since 1.0: the trunk and the long nets inside the trees are routed and
+since the candidate: the trunk and the long nets inside the trees are routed and
 estimated on M6 and M7 and the other clock nets as signals, leaf nets that
 spread too far for the clock pin slew are split, and the timer is told of
 each edit made through the database before it estimates. These changes were
 judged at the global route on the placement of the rebuild (run record Trunk
 on M6 and M7 and split clock leaves). No run of them has been routed or
-signed off, so no figure of 1.0 changes.
+signed off, so no figure of the candidate changed.
 
 The hold ECO is a stage of ``make signoff`` on main: its repair rounds no
 longer route, and when they change a cell a route round removes every wire

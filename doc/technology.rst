@@ -250,6 +250,77 @@ estimate per micron in ``rc.csv`` with the sign-off extraction, whose total for
 each net it splits over the net's layers by routed length times the rules'
 mean capacitance per micron.
 
+Fit of run 5d4b8d0, measured on the run of 0e2bdc3
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The run of 0e2bdc3 (run record Clean run of 0e2bdc3 with the fit of 5d4b8d0)
+was the first full run with the present fit, described in the next section.
+Its correlation check, run from main at 4245911 on the run's databases and
+sign-off extraction, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - global route (um)
+     - detailed route (um)
+     - length ratio
+     - global route (fF)
+     - extracted (fF)
+     - difference
+   * - M2
+     - 144,260
+     - 90,782
+     - 1.589
+     - 14,065
+     - 14,044
+     - +0.2%
+   * - M3
+     - 279,250
+     - 220,363
+     - 1.267
+     - 35,967
+     - 36,058
+     - -0.3%
+   * - M4
+     - 217,513
+     - 197,562
+     - 1.101
+     - 37,630
+     - 37,732
+     - -0.3%
+   * - M5
+     - 104,739
+     - 101,428
+     - 1.033
+     - 18,109
+     - 18,070
+     - +0.2%
+   * - M6
+     - 132,966
+     - 128,016
+     - 1.039
+     - 23,389
+     - 23,352
+     - +0.2%
+   * - M7
+     - 19,609
+     - 16,622
+     - 1.180
+     - 3,094
+     - 3,064
+     - +1.0%
+
+The capacitance part is met on every layer. Of the 250 endpoints among the
+200 worst setup slacks of each side, 36 differ by more than 15 ps, the
+global route reading 8.4 ps more slack on average and 64.8 ps more at
+``stripes.slot_stripe[61]``. The seven worst of them end behind one net of
+68 loads driven by a BUFx10 (``place7538``): its load is 64.1 fF on the
+global route and 66.6 fF extracted, but the delay from it through the far
+load ``_67372_`` grows from 108.7 ps to 161.5 ps at SS. The global route's
+tree for that net reaches its far loads with less resistance than the
+routed one. The slack part stays open.
+
 Present fit, run 5d4b8d0
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
@@ -751,6 +822,15 @@ the table below gives them first.
      - 40
      - -1.9, +23.1 on 301 endpoints
      - 25
+
+The present margins were measured on the run of 0e2bdc3, the first run
+that repaired to them (run record Clean run of 0e2bdc3 with the fit of
+5d4b8d0). The stage check gave placement setup -21.8 ps against 385 ps,
+clock-tree setup 11.2 ps against 60 ps and hold 15.7 ps against 65 ps, and
+global-route setup 51.3 ps against 50 ps (met) and hold 24.6 ps against 25 ps.
+The flow's own reports gave +27.57 ps and +16.41 ps at the clock tree, before
+the shift-mode session, and +50.38 ps and +25.17 ps at the global route. The
+stage margins stay open, missed with the margins of three runs.
 
 The stage worst slacks are those of ``make stage-margin-check``, which times
 each database at both corners on the stage's own estimates. The flow's own

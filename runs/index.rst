@@ -370,12 +370,22 @@ design area that OpenROAD reports (macros, taps and cells).
      - 0
      - pass
      - 79,560 die, 13,275 cells
+   * - clean run of 0e2bdc3 with the fit of 5d4b8d0 (Clean run of 0e2bdc3 with the fit of 5d4b8d0), sign-off's own figures, SIGNOFF PASS
+     - 0e2bdc3 to the global route, c2f5057 from the detailed route (same stage inputs)
+     - sign-off
+     - 23.2
+     - 0
+     - 4.3 (shift), 13.5 (func)
+     - 0
+     - pass
+     - 79,560 die, 13,248 cells
 
 The records are ``place_first.rst``, ``place_second.rst``, ``cts_first.rst``,
 ``cts_second.rst``, ``cts_third.rst``, ``route_first.rst``, ``signoff_first.rst``,
 ``signoff_second.rst``, ``cts_trunk.rst``, ``eco_first.rst``, ``cts_direct.rst``,
-``eco_second.rst``, ``signoff_third.rst``, ``rebuild_gr.rst``, ``clock_layers.rst``, ``tap_balance.rst``, ``signoff_fourth.rst``, ``signoff_fifth.rst`` and ``signoff_sixth.rst`` in this folder, and ``signoff.csv`` holds the main
-figures of the latest sign-off run. From the clock tree
+``eco_second.rst``, ``signoff_third.rst``, ``rebuild_gr.rst``, ``clock_layers.rst``, ``tap_balance.rst``, ``signoff_fourth.rst``, ``signoff_fifth.rst``, ``signoff_sixth.rst`` and ``signoff_seventh.rst`` in this folder, and ``signoff.csv`` holds the main
+figures that sign-off's record check compares, which the run of 0e2bdc3 met
+within 2%. From the clock tree
 on, setup and hold are with propagated clocks and after the stage's repair
 unless the row says otherwise. The first sign-off row gives the sign-off
 command's own figures, with extracted parasitics.

@@ -15,64 +15,63 @@ with OpenROAD-flow-scripts.
 
 ![clock nets of the designed trunk](runs/clock.png)
 
-The first picture is the routed block of run 5d4b8d0 without its supply
-grid: eight banks in four facing pairs, the FIFO row along the north edge,
-and the ingress and control logic in the west strip. The second is the clock
-nets of the same run: the trunk on M6 and M7 from the south-west pin up the
-west strip, along the middle channel and into the channels.
+The first picture is the routed block of the run of 0e2bdc3 without its
+supply grid: eight banks in four facing pairs, the FIFO row along the north
+edge, and the ingress and control logic in the west strip. The second is the
+clock nets of the same run: the trunk on M6 and M7 from the south-west pin up
+the west strip, along the middle channel and into the channels.
 
 ## Status
 
-The design is not signed off. Its figures come from run 5d4b8d0: `make
-signoff` on a clean clone in an empty build folder with an empty HOME, with
-synthesis to the global route at a24c10d, the detailed route at a336543 and
-the ECO, final stage, hand-off views and sign-off at 5d4b8d0, each resume in
-the same checkout after a session stop, with unchanged stage inputs (run
-record Clean run of a24c10d with the slew ECO). Every check of sign-off
-passes on that database: setup +7.2 ps at SS, hold +34.5 ps (functional) and
-+3.7 ps (shift) at FF, clock pin slew 32.6 ps at TT, and no pin over a slew or
-capacitance limit. The run's verdict was SIGNOFF FAIL on two items that the
-run itself settled: the pending row for the electrical class, under which
-nothing failed any more, and the record figures of cell area and wire length,
-which grew 9% and 2% with the clock-tree hold buffers. The row was removed,
-and `signoff run --only placement,routing,electrical --record` on the same
-database passed electrical (13 of 13) and renewed those figures. A whole
-sign-off run with the corrected list was not made. Of the own checks, `clk`
-insertion (426.8 ps against 350 ps), correlation and the stage margins miss.
-Release 1.0 (run a01a42c) is described in doc/release_notes.rst.
+The block is signed off: `make signoff` on a clean clone of 0e2bdc3 in an
+empty build folder with an empty HOME gave `SIGNOFF PASS parity_delta_engine:
+28 passed` (not applicable: lock, frozen, antenna, rebuilt, levels, faults),
+and `signoff run --release` on the same database gave SIGNOFF PASS too. A
+session stop came during the detailed route; the clone was brought to
+c2f5057, which changes only documents, the run record and the pending list,
+and `make signoff` resumed in the same checkout, keeping every stage up to the
+global route by its content stamp (run record Clean run of 0e2bdc3 with the
+fit of 5d4b8d0). Every figure below comes from that run unless named. It is
+release 1.0 (doc/release_notes.rst). Setup is +23.2 ps at SS, hold +13.5 ps
+(functional) and +4.3 ps (shift) at FF, the clock pin slew 31.0 ps at TT, and
+no pin is over a slew or capacitance limit.
 
-Main has changed since that run in one way that no full run has yet shown:
-the technology set-up was fitted again on run 5d4b8d0 (Technology, Present
-fit, run 5d4b8d0). The fit of run 2839966 missed the correlation on M2, M4 to
-M7 there, because the detailed router follows the global router's layer
-assignment; the new fit keeps the run's layer adjustments and sets each
-layer's resistance and capacitance per micron of global route. The stage
-margins are now setup 385, 60 and 50 ps and hold 65 and 25 ps (Technology,
-Margins). CI on a clean clone of a336543 with an empty HOME passed its six
-steps in 58 minutes. On the landed head, whose CI steps differ from a336543
-only in the technology set-up, `make tech-check`, `make model-test`, the
-floorplan check and `signoff run --early` (lock, placement, sdc, constrained
-and exceptions pass) were run on the global placement of a clean run of
-0e2bdc3; the whole CI was not run on it, because that run's detailed route
-had the machine's memory.
+Four of the project's own checks stay open, each with its row in the pending
+list: `clk` insertion (419.8 ps against 350 ps), the SRAM clock offsets
+(9.4 to 25.4 ps early against 10 to 20 ps), the slack part of the correlation
+and the stage margins. Scan shift, the reset X check, utilization, SLVT share,
+layers and the capacitance part of the correlation pass.
 
-| target (the specification's) | measured (run 5d4b8d0 unless named) | state |
+Main has changed since that run in three ways that no full run has yet
+shown. The stage timing of the own checks reads the constraints again once
+its parasitics are in place, as sign-off does, and the clock-tree stage
+reports functional timing after its shift-mode session (Technology, Margins).
+The ECO's functional round trims each SRAM clock chain on the routed block's
+extraction (Specification, SRAM clocks), which on this run's routed database
+put all twelve SRAMs at 11.3 to 17.6 ps before its route round; the change
+had the design review T1 to T6. The own clock check now fails an SRAM clock
+outside the window. CI on a clean clone of c2f5057 with an empty HOME passed;
+on the landed head, `make tech-check` and the self-tests of the clock and
+stage-margin checks were run, and the whole CI was not.
+
+| target (the specification's) | measured (run of 0e2bdc3 unless named) | state |
 |---|---|---|
 | ingress rate at least 34.0 GB/s | 34.152 GB/s (bench workload run) | met |
 | patching rate at least 17.0 GB/s | 17.076 GB/s (bench patch run) | met |
-| main clock 937 ps at SS with 5% OCV, 30 ps setup uncertainty | +7.2 ps at SS in func; +30.18 ps at global route | met |
-| hold at FF, 8 ps uncertainty | func +34.5 ps, shift +3.7 ps at FF, after the hold ECO (12 buffers in the shift round, the block routed again from the guides) | met |
-| about 48,000 placed cells, at most 96,000 | 51,868 synthesized, 84,201 placed (fill, decap and taps left out); about 26,000 of them are hold buffers of the clock-tree stage, whose 65 ps margin left 15,545 endpoints to repair (73,115 placed under the 40 ps margin of run e2f4137) | open |
+| main clock 937 ps at SS with 5% OCV, 30 ps setup uncertainty | +23.2 ps at SS in func; +50.38 ps at global route | met |
+| hold at FF, 8 ps uncertainty | func +13.5 ps, shift +4.3 ps at FF, after the hold ECO (the block routed again from the guides) | met |
+| about 48,000 placed cells, at most 96,000 | 51,868 synthesized, 83,940 placed (fill, decap and taps left out); about 26,000 of them are hold buffers of the clock-tree stage, whose 65 ps margin left 15,576 endpoints to repair | within the limit, 75% above the estimate |
 | rectangle 1.2:1, starting utilization 48%, die 78,000 to 80,000 um2 | core 303.3 x 254.3 um (1.19:1), die 79,559.7 um2, 47.6% at synthesis, 54.6% routed | met |
 | pin sides, macro orientation, keep-outs, routing layers | `make layer-check` passes on the routed block | met |
-| 16 scan chains | 16 chains, 16,632 scan flops, shift simulation passes on the final netlist | met |
+| 16 scan chains | 16 chains, shift simulation passes on the final netlist (1,110 shift cycles) | met |
 | no control output unknown after reset | four-state simulation passes on the final netlist | met |
-| SLVT at most 25% of cells | 5.30% | met |
-| clock insertion at most 350 ps, skew at most 80 ps | `clk` 426.8 ps and 43.2 ps, `apb_pclk` 292.7 ps and 39.9 ps, on the sign-off extraction; insertion missed by four attempts (run records Designed clock trunk, Lane gates driving their flops, Clean run of 47106f4 with the hold ECO), the trunk to the taps alone 224 to 270 ps | insertion missed, skew met |
-| static IR drop at most 2.5% per rail | 1.01% at 111.6 mW (SRAM power estimated) | met |
+| SLVT at most 25% of cells | 5.33% | met |
+| clock insertion at most 350 ps, skew at most 80 ps | `clk` 419.8 ps and 37.9 ps, `apb_pclk` 311.2 ps and 46.8 ps, on the sign-off extraction; insertion missed by four attempts (run records Designed clock trunk, Lane gates driving their flops, Clean run of 47106f4 with the hold ECO), the trunk to the taps alone 224 to 270 ps | insertion missed, skew met |
+| SRAM clock 10 to 20 ps early against its own bank or the FIFO | 9.4 to 25.4 ps (banks 0 to 2 at 22.0 to 25.4 ps, bank 7 at 9.4 ps); the ECO trim on main, not yet run, put them at 11.3 to 17.6 ps before routing | missed |
+| static IR drop at most 2.5% per rail | 1.01% at 111.4 mW (SRAM power estimated) | met |
 | signals on M1 to M7, M8 and M9 power | no signal wire above M7 | met |
-| global route against extraction, 5% per layer and 15 ps | with the fit of run 2839966: M2 +25.6%, M3 +4.0%, M4 -8.2%, M5 -9.7%, M6 -6.1%, M7 +24.8%; 40 of 243 endpoints over 15 ps, worst +49.1 ps; fitted again on run 5d4b8d0, not yet measured | missed |
-| every stage meets its margin | with the margins of run 2839966: placement setup -21.8 ps against 205, clock tree -20.7 ps setup against 35 and 13.3 ps hold against 65, global route 21.9 ps setup against 30 and 37.8 ps hold against 40; margins derived again on run 5d4b8d0, not yet measured | missed |
+| global route against extraction, 5% per layer and 15 ps | with the fit of run 5d4b8d0: M2 to M7 within 1.0%; 36 of 250 endpoints over 15 ps, worst +64.8 ps | capacitance met, slack missed |
+| every stage meets its margin | with the margins of run 5d4b8d0: placement setup -21.8 ps against 385, clock tree 11.2 ps setup against 60 and 15.7 ps hold against 65, global route 51.3 ps setup against 50 and 24.6 ps hold against 25 | missed |
 | testbench coverage 90% lines and branches | 100% lines, 99.03% branches | met |
 | mutants 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20, survivor 98 as before | met |
 
@@ -81,40 +80,34 @@ two Murphi models (`make model`, both pass), the reference model, the RTL at
 full size with its testbench (twelve runs, all passing), the scheduling test
 at 6, 8 and 10 banks, the constraints of both modes, placement within the
 floorplan, routing with no router violations, DRC and LVS, equivalence,
-crossings, gate-level simulation, IR drop, setup and hold in both modes
-after the hold ECO, clock skew, the port register window and clock pin
-slew, slew and capacitance limits (the ECO's slew repair, run 5d4b8d0), the
-hand-off views with their model check, and the project's own checks with
-their self-tests.
+crossings, gate-level simulation, IR drop, setup and hold in both modes,
+clock skew, the port register window and clock pin slew, slew and
+capacitance limits, the hand-off views with their model check, sign-off as a
+whole, and the project's own checks with their self-tests.
 
 Open, with what is known of each:
 
-- No whole sign-off run has yet judged a database with the present pending
-  list and record: on run 5d4b8d0 the checks that failed did so only on the
-  stale electrical row and on the record figures, both settled by a partial
-  run on the same database.
-- Clock insertion: the latest `clk` flop is at 426.8 ps against 350 ps.
-  The trunk from the pin to the taps takes 224 to 270 ps. The SRAM clocks
-  are 9.3 to 33.5 ps early against the flops of their own hierarchy, the
-  four FIFO SRAMs 32.4 to 33.5 ps, against the 10 to 20 ps of the
-  specification; every SRAM input meets setup and hold at sign-off. The SRAM
-  clock chains read their own delay inconsistently during the flow (design
-  review M3), and the trees below the taps (M2) are unchanged.
-- Correlation and stage margins miss as the table gives, against the fit
-  and the margins of run 2839966. Both were derived again from run 5d4b8d0
-  and wait for the next full run. The placement setup margin (385 ps) is the
-  hold delay that the clock-tree repair puts on input paths under its 65 ps
-  hold margin (387 ps at SS on the worst of them); no placement meets it.
-  The stage check read the clock-tree and global-route databases of run
-  5d4b8d0 32 and 8 ps lower in setup than the flow's stage reports. Part of
-  that is traced (Technology, Margins): the check chose the port budgets'
-  reference register before its parasitics were in place, and now reads the
-  constraints again after them; on the run of 0e2bdc3 that moved the
-  clock-tree figure by 8.6 ps, and 16.4 ps of difference is left, not traced.
+- Clock insertion: the latest `clk` flop is at 419.8 ps against 350 ps. The
+  trunk from the pin to the taps takes 224 to 270 ps, and four attempts have
+  missed it. The trees below the taps (design review M2) are unchanged.
+- SRAM clock offsets: the chains are cut on placement estimates at the clock
+  tree, and the routed block lands at 9.4 to 25.4 ps. The ECO trim on main is
+  not yet routed or signed off. Every SRAM input meets setup and hold at
+  sign-off.
+- Correlation, slack part: the seven worst endpoints end behind one net of
+  68 loads whose routed delay to its far loads the global route puts 53 ps
+  short (Technology, Fit of run 5d4b8d0, measured on the run of 0e2bdc3).
+- Stage margins: the placement setup margin (385 ps) is the hold delay that
+  the clock-tree repair puts on input paths under its 65 ps hold margin (387
+  ps at SS on the worst of them); no placement meets it. The clock-tree
+  margins come from a few endpoints whose placement estimate differs from the
+  extraction by up to 63 ps. The check read the clock-tree database of the
+  run of 0e2bdc3 16.4 ps lower in setup than the flow's report, after the
+  reference-register fix (Technology, Margins); that rest is not traced.
 - Placed cells: about 26,000 hold buffers come from the clock-tree stage's
-  65 ps margin, which run 5d4b8d0 measured again (62.9 ps, at the inputs of
-  dispatcher transport registers whose data paths the placement estimate
-  times 22 to 30 ps slower than the extraction).
+  65 ps margin.
+- The integration notes give the figures listed in their own text; see
+  doc/integration.rst for the run each comes from.
 - One mutant survives in the control draw: bit 1 of bank 6's clearing
   counter inverted. It only reorders the clearing writes within groups of
   four, so no port or register can show it.
