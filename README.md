@@ -106,8 +106,6 @@ Open, with what is known of each:
   reference-register fix (Technology, Margins); that rest is not traced.
 - Placed cells: about 26,000 hold buffers come from the clock-tree stage's
   65 ps margin.
-- The integration notes give the figures listed in their own text; see
-  doc/integration.rst for the run each comes from.
 - One mutant survives in the control draw: bit 1 of bank 6's clearing
   counter inverted. It only reorders the clearing writes within groups of
   four, so no port or register can show it.
