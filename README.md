@@ -36,7 +36,7 @@ release 1.0 (doc/release_notes.rst). Setup is +23.2 ps at SS, hold +13.5 ps
 (functional) and +4.3 ps (shift) at FF, the clock pin slew 31.0 ps at TT, and
 no pin is over a slew or capacitance limit.
 
-Four of the project's own checks stay open, each with its row in the pending
+Four of the project's own checks stay open, each named in the pending
 list: `clk` insertion (419.8 ps against 350 ps), the SRAM clock offsets
 (9.4 to 25.4 ps early against 10 to 20 ps), the slack part of the correlation
 and the stage margins. Scan shift, the reset X check, utilization, SLVT share,
