@@ -50,9 +50,8 @@ The ECO's functional round trims each SRAM clock chain on the routed block's
 extraction (Specification, SRAM clocks), which on this run's routed database
 put all twelve SRAMs at 11.3 to 17.6 ps before its route round; the change
 had the design review T1 to T6. The own clock check now fails an SRAM clock
-outside the window. CI on a clean clone of c2f5057 with an empty HOME passed;
-on the landed head, `make tech-check` and the self-tests of the clock and
-stage-margin checks were run, and the whole CI was not.
+outside the window. CI on a clean clone of d40bfd7 with an empty HOME passed its
+six steps in 56 minutes; the later commits change only documents.
 
 | target (the specification's) | measured (run of 0e2bdc3 unless named) | state |
 |---|---|---|
