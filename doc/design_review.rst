@@ -250,8 +250,9 @@ requirements and the changed Beat tags, Pages and slots, Resets and
      - minor
      - The table now gives the discard and skip equations and their reset
        values.
-     - bench run ``reset_clk`` for tails of many beats. No test yet sends a
-       first beat that is also ``tlast``
+     - bench run ``reset_clk`` for tails of many beats, and its task
+       ``first_beat_is_tlast`` for a first beat that is also ``tlast`` on
+       both ports, away from offset 0 and at offset 0
    * - D4
      - The Resets section pointed at the wrong section and left out the
        condition on the first beat's offset.

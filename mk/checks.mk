@@ -35,7 +35,7 @@ expect_fail = mkdir -p $(PHYSCHECKS_SELFTEST); \
 	grep -v -P '^(\[(WARNING|INFO) |\t)' $(PHYSCHECKS_SELFTEST)/$(1).log
 
 .PHONY: physical-checks physical-checks-selftest clock-check clock-check-selftest util-check util-check-selftest \
-	layer-check layer-check-selftest correlation-check correlation-global correlation-check-selftest \
+	layer-check layer-check-selftest correlation-check correlation-global correlation-fanout correlation-check-selftest \
 	stage-margin-check stage-margin-check-selftest
 
 # every check runs, and the target fails if any of them did
@@ -131,6 +131,17 @@ correlation-check: correlation-global
 	python3 scripts/correlation.py slack --global-slacks $(PHYSCHECKS)/correlation/global_slacks.csv \
 		--signoff-slacks $(PHYSCHECKS)/correlation/signoff_slacks.csv || status=1; \
 	exit $$status
+
+# a measurement, not a check: each net's worst wire delay to its loads at the
+# global route against the sign-off extraction, by the net's load count
+correlation-fanout:
+	@mkdir -p $(PHYSCHECKS)/correlation
+	@$(call run_check,correlation_global_wires,$(CHECK_ENV) NET_ODB=$(GRT_ODB) NET_PARASITICS=global_route \
+		NET_OUT=$(PHYSCHECKS)/correlation/global_wires.csv $(CHECK_OPENROAD) scripts/net_wire_delay.tcl,nets)
+	@$(call run_check,correlation_signoff_wires,$(CHECK_ENV) NET_ODB=$(CHECK_ODB) NET_PARASITICS=$(SIGNOFF_SPEF) \
+		NET_OUT=$(PHYSCHECKS)/correlation/signoff_wires.csv $(CHECK_OPENROAD) scripts/net_wire_delay.tcl,nets)
+	@python3 scripts/correlation.py fanout --global-delays $(PHYSCHECKS)/correlation/global_wires.csv \
+		--signoff-delays $(PHYSCHECKS)/correlation/signoff_wires.csv
 
 # M5 extracted 20% over its global route, and one endpoint 20.5 ps apart
 correlation-check-selftest:

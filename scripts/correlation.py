@@ -187,6 +187,47 @@ def check_slack(args):
     return 0
 
 
+def read_wire_delays(path):
+    nets = {}
+    with open(path, newline="") as handle:
+        reader = csv.reader(handle)
+        if next(reader, None) != ["net", "loads", "wire_delay_ps", "load_slew_ps"]:
+            raise Unreadable(f"{path} does not start with net,loads,wire_delay_ps,load_slew_ps")
+        for number, row in enumerate(reader, 2):
+            if len(row) != 4:
+                raise Unreadable(f"{path} line {number}: {row}")
+            nets[plain(row[0])] = (int(row[1]), float(row[2]))
+    if not nets:
+        raise Unreadable(f"{path} holds no net")
+    return nets
+
+
+FANOUT_BINS = [(2, 4), (5, 8), (9, 16), (17, 24), (25, 32), (33, 48), (49, 64), (65, 96), (97, None)]
+
+
+def report_fanout(args):
+    global_delays = read_wire_delays(args.global_delays)
+    signoff_delays = read_wire_delays(args.signoff_delays)
+    # nets of the same name and load count on both sides
+    common = [net for net in global_delays if net in signoff_delays and global_delays[net][0] == signoff_delays[net][0]]
+    if not common:
+        raise Unreadable("no net is timed on both sides with the same loads")
+    print(f"nets timed on both sides with the same loads: {len(common)} of {len(global_delays)} and {len(signoff_delays)}")
+    print("worst wire delay from driver to load, sign-off less global route, ps")
+    print(f"{'loads':>9} {'nets':>6} {'global':>7} {'signoff':>7} {'mean':>6} {'p90':>6} {'max':>6} {'>10ps':>6}")
+    for low, high in FANOUT_BINS:
+        rows = [(global_delays[net][1], signoff_delays[net][1]) for net in common
+                if global_delays[net][0] >= low and (high is None or global_delays[net][0] <= high)]
+        if not rows:
+            continue
+        differences = sorted(signoff - estimate for estimate, signoff in rows)
+        label = f"{low}-{high}" if high is not None else f"{low}+"
+        print(f"{label:>9} {len(rows):6d} {sum(r[0] for r in rows) / len(rows):7.1f} {sum(r[1] for r in rows) / len(rows):7.1f} "
+              f"{sum(differences) / len(differences):6.1f} {differences[int(0.9 * (len(differences) - 1))]:6.1f} "
+              f"{differences[-1]:6.1f} {sum(1 for d in differences if d > 10):6d}")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -201,9 +242,12 @@ def main():
     slack.add_argument("--signoff-slacks", required=True)
     slack.add_argument("--count", type=int, default=200)
     slack.add_argument("--tolerance", type=float, default=15.0)
+    fanout = commands.add_parser("fanout")
+    fanout.add_argument("--global-delays", required=True)
+    fanout.add_argument("--signoff-delays", required=True)
     args = parser.parse_args()
-    check = check_capacitance if args.command == "capacitance" else check_slack
-    key = "correlation_cap" if args.command == "capacitance" else "correlation_slack"
+    check, key = {"capacitance": (check_capacitance, "correlation_cap"), "slack": (check_slack, "correlation_slack"),
+                  "fanout": (report_fanout, "correlation_fanout")}[args.command]
     try:
         return check(args)
     except (OSError, ValueError, KeyError, Unreadable) as error:

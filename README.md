@@ -131,6 +131,7 @@ signed off.
 | `make floorplan-check` | holds the placed design to the floorplan and scan targets |
 | `make signoff` | rebuilds everything to GDS and the hand-off views, then runs `signoff` and the own checks |
 | `make own-checks` | the own checks: scan shift, reset X check, clock, utilization, layers, correlation, stage margins (each has a `-selftest` target) |
+| `make correlation-fanout` | a measurement, not a check: each net's worst wire delay to its loads at the global route against the sign-off extraction, by load count (Technology, Fanout limit) |
 | `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, the constraints of both modes, a manifest and the model check (`make handoff-selftest` shows the checks failing on bad input) |
 | `make eco` | hold and slew repair on the routed block, a stage of `make signoff`: a repair round for each mode (slew in the functional one), then, if a cell changed, a full detailed route from the guides and a timing round for each mode |
 
