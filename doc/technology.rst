@@ -321,6 +321,113 @@ load ``_67372_`` grows from 108.7 ps to 161.5 ps at SS. The global route's
 tree for that net reaches its far loads with less resistance than the
 routed one. The slack part stays open.
 
+Fanout limit
+^^^^^^^^^^^^
+
+The slack part's worst paths run through nets of many loads. ``make
+correlation-fanout`` times each net's worst wire delay from its driver to a
+load at SS, on the global-route database with the flow's estimate and on the
+final database with the sign-off extraction (``scripts/net_wire_delay.tcl``),
+and groups the difference by the net's load count (``scripts/correlation.py
+fanout``). Nets whose loads carry no arrival, such as the scan enable held by
+case analysis, are left out. On the run of 0e2bdc3 (run record Clean run of
+0e2bdc3 with the fit of 5d4b8d0), with the two scripts run by hand on that
+run's databases from main before the limit below, it gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - loads
+     - nets
+     - global route (ps)
+     - sign-off (ps)
+     - mean difference (ps)
+     - 90th percentile (ps)
+     - largest (ps)
+     - over 10 ps
+   * - 2 to 4
+     - 26,075
+     - 1.3
+     - 1.8
+     - 0.5
+     - 0.9
+     - 60.7
+     - 261
+   * - 5 to 8
+     - 1,428
+     - 1.7
+     - 2.5
+     - 0.7
+     - 1.1
+     - 41.0
+     - 25
+   * - 9 to 16
+     - 1,388
+     - 1.8
+     - 2.5
+     - 0.7
+     - 1.3
+     - 25.2
+     - 18
+   * - 17 to 24
+     - 150
+     - 7.6
+     - 12.7
+     - 5.1
+     - 11.2
+     - 29.8
+     - 18
+   * - 25 to 32
+     - 82
+     - 10.6
+     - 19.6
+     - 9.0
+     - 13.8
+     - 24.4
+     - 31
+   * - 33 to 48
+     - 151
+     - 12.8
+     - 24.0
+     - 11.2
+     - 18.4
+     - 41.5
+     - 82
+   * - 49 to 64
+     - 59
+     - 18.1
+     - 36.3
+     - 18.2
+     - 30.3
+     - 54.2
+     - 47
+   * - 65 to 96
+     - 54
+     - 20.7
+     - 42.5
+     - 21.8
+     - 34.0
+     - 48.5
+     - 51
+   * - 97 and more
+     - 5
+     - 20.6
+     - 57.5
+     - 36.9
+     - 48.4
+     - 49.1
+     - 5
+
+Up to 16 loads the estimate of the far load's wire delay is within 1 ps of
+the extraction on average; above that, the routed net reaches its far loads
+through 1.7 to 2.8 times the delay that the estimate gives, for a similar
+total capacitance (``place7538``: 64.1 fF estimated, 66.6 fF extracted, 42.7 ps
+and 79.8 ps to ``_67372_``). The flow constraints therefore set a fanout
+limit of 16 (``set_max_fanout`` in ``flow/constraints/flow.sdc``, which
+sign-off does not read), so that repair splits such nets into buffer trees
+whose estimate holds. The table does not show which share of the 36
+endpoints this removes; that needs a full run with the limit.
+
 Present fit, run 5d4b8d0
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
