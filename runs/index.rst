@@ -379,11 +379,20 @@ design area that OpenROAD reports (macros, taps and cells).
      - 0
      - pass
      - 79,560 die, 13,248 cells
+   * - fanout limit of 16 (Fanout limit of 16, trial to global route), 6 threads
+     - df55f16 with the flow constraints of 31cddd0
+     - global route
+     - 50.1
+     - 0
+     - 24.7
+     - 0
+     - not run
+     - 42,107
 
 The records are ``place_first.rst``, ``place_second.rst``, ``cts_first.rst``,
 ``cts_second.rst``, ``cts_third.rst``, ``route_first.rst``, ``signoff_first.rst``,
 ``signoff_second.rst``, ``cts_trunk.rst``, ``eco_first.rst``, ``cts_direct.rst``,
-``eco_second.rst``, ``signoff_third.rst``, ``rebuild_gr.rst``, ``clock_layers.rst``, ``tap_balance.rst``, ``signoff_fourth.rst``, ``signoff_fifth.rst``, ``signoff_sixth.rst`` and ``signoff_seventh.rst`` in this folder, and ``signoff.csv`` holds the main
+``eco_second.rst``, ``signoff_third.rst``, ``rebuild_gr.rst``, ``clock_layers.rst``, ``tap_balance.rst``, ``signoff_fourth.rst``, ``signoff_fifth.rst``, ``signoff_sixth.rst``, ``signoff_seventh.rst`` and ``fanout_trial.rst`` in this folder, and ``signoff.csv`` holds the main
 figures that sign-off's record check compares, which the run of 0e2bdc3 met
 within 2%. From the clock tree
 on, setup and hold are with propagated clocks and after the stage's repair

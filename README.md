@@ -42,7 +42,7 @@ list: `clk` insertion (419.8 ps against 350 ps), the SRAM clock offsets
 and the stage margins. Scan shift, the reset X check, utilization, SLVT share,
 layers and the capacitance part of the correlation pass.
 
-Main has changed since that run in three ways that no full run has yet
+Main has changed since that run in four ways that no full run has yet
 shown. The stage timing of the own checks reads the constraints again once
 its parasitics are in place, as sign-off does, and the clock-tree stage
 reports functional timing after its shift-mode session (Technology, Margins).
@@ -50,8 +50,13 @@ The ECO's functional round trims each SRAM clock chain on the routed block's
 extraction (Specification, SRAM clocks), which on this run's routed database
 put all twelve SRAMs at 11.3 to 17.6 ps before its route round; the change
 had the design review T1 to T6. The own clock check now fails an SRAM clock
-outside the window. CI on a clean clone of d40bfd7 with an empty HOME passed its
-six steps in 56 minutes; the later commits change only documents.
+outside the window. The flow constraints set a fanout limit of 16 for repair,
+since on this run the global-route estimate of the wire delay to a net's far
+loads was 5.1 to 36.9 ps short on average above 16 loads and within 1 ps
+below (Technology, Fanout limit); a trial to the global route kept its timing
+(+50.1 ps setup, +24.7 ps hold, no overflow) for about 940 more cells (run
+record Fanout limit of 16, trial to global route). A clean `make signoff` of
+31cddd0, with all four, has not yet finished.
 
 | target (the specification's) | measured (run of 0e2bdc3 unless named) | state |
 |---|---|---|
