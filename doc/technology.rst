@@ -956,7 +956,10 @@ chooses on its extraction and the flow on its last estimate (there
 timing session now reads the constraints again once its parasitics are in
 place. On that database the worst clock-tree setup then reads 11.2 ps in
 place of 19.8 ps, with the flow's report at 27.6 ps. The rest, 16.4 ps, is
-not traced. The flow's report comes before the shift-mode hold session
+not traced on that run, which kept no database from before the shift-mode
+session. On the trial of the fanout limit (run record Fanout limit of 16,
+trial to global route) the check read +34.8 ps, the flow's timing after
+the shift-mode session +34.79 ps and its report before it +35.02 ps. The flow's report comes before the shift-mode hold session
 (``flow/shift_hold.tcl``), which adds its hold buffers and legalizes the
 placement again, while the check times the database after it. The worst
 path is an input path, ``host_tdata[207]`` through three hold buffers of the

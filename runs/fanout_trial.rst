@@ -93,6 +93,34 @@ from the clock tree on, after the stage's repair.
      - 83,920
      - 84,857
 
+The worst endpoint of the correlation on the run of 0e2bdc3,
+``stripes.slot_stripe[61]``, now has +93.2 ps on the trial's global route
+(SS, global-route estimate, a timing session of its own) against +89.4 ps
+on the same estimate there: the 68 loads of ``place7538`` are now driven by
+``_67201_`` (OR2x2, 16 loads) and two BUFx2 in series
+(``place11668``, 12 loads; ``place11667``, 16 loads), and the path reaches
+``_67372_`` through ``_67371_`` instead.
+
+Clock-tree stage check
+----------------------
+
+The own stage-margin check (``scripts/stage_margins.py --stages cts``, run
+by hand on the trial's ``4_cts.odb``) read setup +34.8 ps and hold +20.6 ps,
+as did the flow's own timing after its shift-mode session
+(``cts_after_shift.log``: +34.79 ps and +20.61 ps), against +35.02 ps and
++20.59 ps in the flow's report before that session. On the run of 0e2bdc3
+the check read +11.2 ps (``scripts/stage_slack.tcl`` on its ``4_1_cts.odb``,
+which the shift-mode session rewrites, gave +11.17 ps as well) against the
+flow's +27.57 ps before the shift-mode session; that run kept no database
+from before the session. Of its 16.4 ps, 8.6 ps came from the check reading
+the constraints again after its parasitics (a4c4441, Technology, Margins);
+the other 7.8 ps arise between the flow's report and the end of the
+shift-mode session, and are not split further. On the trial the two
+together came to 0.2 ps.
+
+Cost
+----
+
 The limit costs about 940 cells (1.1%) at the global route and leaves its
 timing, overflow and wire length as they were. Whether it brings the
 correlation's slack part within 15 ps shows only on a routed and extracted
