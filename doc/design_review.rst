@@ -634,7 +634,12 @@ The fixes below were then tried together as trial 8 of that record.
      - Open. A rewrite with the timer's own netlist commands was started and
        left out: ``make_net`` made nets that neither the database nor
        ``get_nets`` then found. Trial 8's log gives 13.5 to 19.5 ps, but
-       from the same procedure, so it is not taken as a measurement.
+       from the same procedure, so it is not taken as a measurement. On the
+       run of 0e2bdc3 the own clock check read the four FIFO SRAM clocks
+       20.0 to 21.2 ps early on the sign-off extraction, and the bank SRAMs
+       9.4 to 25.4 ps. The seventh change, below, times each SRAM again on
+       the routed block's extraction in the ECO; the row stays open until a
+       full run with it.
      - sign-off slack, hold at the SRAM inputs
    * - M4
      - Six flops of one FIFO-row lane reach 71.9 ps of clock pin slew at TT
