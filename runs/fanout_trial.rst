@@ -101,6 +101,12 @@ on the same estimate there: the 68 loads of ``place7538`` are now driven by
 (``place11668``, 12 loads; ``place11667``, 16 loads), and the path reaches
 ``_67372_`` through ``_67371_`` instead.
 
+The clean ``make signoff`` of 31cddd0 (8 threads, an empty build folder and
+an empty HOME), started after the trial's placement, gave the same figures
+at placement, clock tree and global route to the last digit: -19.50 ps and
+-690.37 ps, +35.02 ps and +20.59 ps, +50.05 ps and +24.72 ps, 84,857 cells
+and no overflow.
+
 Clock-tree stage check
 ----------------------
 
