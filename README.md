@@ -56,7 +56,9 @@ loads was 5.1 to 36.9 ps short on average above 16 loads and within 1 ps
 below (Technology, Fanout limit); a trial to the global route kept its timing
 (+50.1 ps setup, +24.7 ps hold, no overflow) for about 940 more cells (run
 record Fanout limit of 16, trial to global route). A clean `make signoff` of
-31cddd0, with all four, has not yet finished.
+31cddd0, with all four, has not yet finished. CI on a clean clone of 0544a76
+with an empty HOME passed its six steps in 49 minutes; the later commits change
+only documents and run records.
 
 | target (the specification's) | measured (run of 0e2bdc3 unless named) | state |
 |---|---|---|
