@@ -104,8 +104,12 @@ checks' stage timing reads the constraints again once its parasitics are in
 place, and the clock-tree stage reports functional timing after its
 shift-mode session (a4c4441). The ECO's functional round trims the SRAM
 clock chains on the routed block's extraction, and the own clock check fails
-an SRAM clock outside 10 to 20 ps (4245911, 414c271). A rebuild of main
-therefore does not give the figures of 1.0.
+an SRAM clock outside 10 to 20 ps (4245911, 414c271). The flow constraints
+set a fanout limit of 16 for repair (31cddd0, Technology, Fanout limit); a
+clean run of 31cddd0 reached the global route with +50.05 ps setup and
++24.72 ps hold and 84,857 cells, against +50.38 ps, +25.17 ps and 83,920 in
+the run of 1.0 (run record Fanout limit of 16, trial to global route). A
+rebuild of main therefore does not give the figures of 1.0.
 
 Before 1.0
 ----------
