@@ -331,8 +331,9 @@ final database with the sign-off extraction (``scripts/net_wire_delay.tcl``),
 and groups the difference by the net's load count (``scripts/correlation.py
 fanout``). Nets whose loads carry no arrival, such as the scan enable held by
 case analysis, are left out. On the run of 0e2bdc3 (run record Clean run of
-0e2bdc3 with the fit of 5d4b8d0), with the two scripts run by hand on that
-run's databases from main before the limit below, it gave:
+0e2bdc3 with the fit of 5d4b8d0), ``make correlation-fanout`` from main at
+7117bf4, pointed at that run's databases and sign-off extraction, gave the
+table below, as had the two scripts run by hand before the limit:
 
 .. list-table::
    :header-rows: 1
