@@ -103,13 +103,19 @@ Open, with what is known of each:
 - Correlation, slack part: the seven worst endpoints end behind one net of
   68 loads whose routed delay to its far loads the global route puts 53 ps
   short (Technology, Fit of run 5d4b8d0, measured on the run of 0e2bdc3).
+  Over all nets, the estimate is 5.1 to 36.9 ps short on average above 16
+  loads and within 1 ps below; the fanout limit of 16 on main aims at this
+  and has been shown to the global route only (Technology, Fanout limit).
 - Stage margins: the placement setup margin (385 ps) is the hold delay that
   the clock-tree repair puts on input paths under its 65 ps hold margin (387
   ps at SS on the worst of them); no placement meets it. The clock-tree
   margins come from a few endpoints whose placement estimate differs from the
   extraction by up to 63 ps. The check read the clock-tree database of the
   run of 0e2bdc3 16.4 ps lower in setup than the flow's report, after the
-  reference-register fix (Technology, Margins); that rest is not traced.
+  reference-register fix (Technology, Margins); that rest is not traced. On
+  the run of 31cddd0 to the global route the check and the flow agree at the
+  clock tree within 0.2 ps (run record Fanout limit of 16, trial to global
+  route).
 - Placed cells: about 26,000 hold buffers come from the clock-tree stage's
   65 ps margin.
 - One mutant survives in the control draw: bit 1 of bank 6's clearing
