@@ -113,9 +113,10 @@ Open, with what is known of each:
   extraction by up to 63 ps. The check read the clock-tree database of the
   run of 0e2bdc3 16.4 ps lower in setup than the flow's report, after the
   reference-register fix (Technology, Margins); that rest is not traced. On
-  the run of 31cddd0 to the global route the check and the flow agree at the
-  clock tree within 0.2 ps (run record Fanout limit of 16, trial to global
-  route).
+  the run of 31cddd0 the clock-tree stage's timing after its shift-mode
+  session (+34.79 ps) is 0.2 ps under its report before it, and the check
+  read +34.8 ps on the trial's database, whose stage figures that run repeats
+  (run record Fanout limit of 16, trial to global route).
 - Placed cells: about 26,000 hold buffers come from the clock-tree stage's
   65 ps margin.
 - One mutant survives in the control draw: bit 1 of bank 6's clearing
