@@ -73,7 +73,7 @@ only documents and run records.
 | no control output unknown after reset | four-state simulation passes on the final netlist | met |
 | SLVT at most 25% of cells | 5.33% | met |
 | clock insertion at most 350 ps, skew at most 80 ps | `clk` 419.8 ps and 37.9 ps, `apb_pclk` 311.2 ps and 46.8 ps, on the sign-off extraction; insertion missed by four attempts (run records Designed clock trunk, Lane gates driving their flops, Clean run of 47106f4 with the hold ECO), the trunk to the taps alone 224 to 270 ps | insertion missed, skew met |
-| SRAM clock 10 to 20 ps early against its own bank or the FIFO | 9.4 to 25.4 ps (banks 0 to 2 at 22.0 to 25.4 ps, bank 7 at 9.4 ps); the ECO trim on main, not yet run, put them at 11.3 to 17.6 ps before routing | missed |
+| SRAM clock 10 to 20 ps early against its own bank or the FIFO | 9.4 to 25.4 ps (banks 0 to 2 at 22.0 to 25.4 ps, bank 7 at 9.4 ps); with the ECO trim, the run of 31cddd0 read 10.7 to 18.4 ps as timed before the ECO's route round and 6.5 to 17.6 ps after it (ECO check, not yet signed off) | missed |
 | static IR drop at most 2.5% per rail | 1.01% at 111.4 mW (SRAM power estimated) | met |
 | signals on M1 to M7, M8 and M9 power | no signal wire above M7 | met |
 | global route against extraction, 5% per layer and 15 ps | with the fit of run 5d4b8d0: M2 to M7 within 1.0%; 36 of 250 endpoints over 15 ps, worst +64.8 ps | capacitance met, slack missed |
@@ -97,9 +97,13 @@ Open, with what is known of each:
   trunk from the pin to the taps takes 224 to 270 ps, and four attempts have
   missed it. The trees below the taps (design review M2) are unchanged.
 - SRAM clock offsets: the chains are cut on placement estimates at the clock
-  tree, and the routed block lands at 9.4 to 25.4 ps. The ECO trim on main is
-  not yet routed or signed off. Every SRAM input meets setup and hold at
-  sign-off.
+  tree, and the routed block lands at 9.4 to 25.4 ps. The ECO trim on main
+  was first routed in the run of 31cddd0: 10.7 to 18.4 ps as timed before
+  the ECO's route round, 6.5 to 17.6 ps in the ECO's own check after it. The
+  six chains that got an added stage read 2.0 to 4.2 ps less early after
+  routing; the likely cause, not traced, is that the trim times the added
+  stage's pins, which its extraction does not hold, without wire. Every SRAM
+  input meets setup and hold at sign-off.
 - Correlation, slack part: the seven worst endpoints end behind one net of
   68 loads whose routed delay to its far loads the global route puts 53 ps
   short (Technology, Fit of run 5d4b8d0, measured on the run of 0e2bdc3).
