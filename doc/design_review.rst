@@ -773,3 +773,76 @@ the trim on the run of 0e2bdc3 put all twelve SRAMs at 11.3 to 17.6 ps on the
 extraction, with the new nets at their pins' load. Nothing of the change has
 been routed or signed off, so its sign-off offsets are not yet measured.
 
+The eighth change counts the unrouted nets of an SRAM clock trim with added
+stages as later than timed (Clocking, SRAM clocks). It was reviewed against
+the requirements and the changed SRAM clocks section, on the trim lines of
+the ECO's functional round and of its check after the route round in the
+run of 31cddd0, that run's final extraction, and a trial of the first form
+of the change (3.0 ps for any chain with added stages, window unchanged) in
+a session of the trim alone on that run's routed database. The fixes below
+were then timed in the same kind of session.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 10 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - U1
+     - The window's margins cover only the difference between sign-off and
+       the ECO's extraction. With the one-stage chains' spread of 2.0 to
+       4.2 ps around the 3.0 ps correction, a chain with the option spacing
+       of banks[3] placed 3.3 ps earlier takes an option judged at 11.0 ps
+       and routes at 9.8 ps, and a FIFO chain with the spacing of banks[1]
+       placed 3.6 ps earlier takes 18.0 ps and signs off near 20.9 ps.
+     - serious
+     - Fixed. An option with added stages counts as inside only from 12.2
+       to 17.0 ps.
+     - ECO check after the route round, own clock check
+   * - U2
+     - One constant for one, two or three stages. On the run's extraction
+       the one-stage shift follows the capacitance of the cut and new nets
+       (0.25 fF for 2.0 ps at banks[5], 1.03 fF for 4.2 ps at banks[3]), and
+       a chain with k stages has k + 1 such nets, so a three-stage chain
+       judged at 14.5 ps would route near 11.5 ps. Reasoned, since no chain
+       of the run took two stages.
+     - serious
+     - Fixed in part. Each unrouted net counts 1.5 ps, so the correction is
+       3.0, 4.5 or 6.0 ps for one, two or three stages. A model of each
+       net's wire from its pins' distance was not written.
+     - not yet measured for two or three stages
+   * - U3
+     - The reading after the trims printed the as-timed offsets, so banks 0
+       and 2 to 5 showed as outside 11 to 18 ps although judged inside.
+     - minor
+     - Fixed. That reading prints the judged offset of a chain with added
+       stages beside its timed one.
+     - ECO log, memory trim lines
+   * - U4
+     - The guard read the as-timed slacks. The two-stage BUFx4 option of
+       banks[5] kept 5.6 ps of input hold as timed, over the 5 ps guard,
+       and about 2.6 ps once 3 ps later.
+     - minor
+     - Fixed. The launch and input hold slacks of an option with added
+       stages are lowered by its correction, and its input setup raised.
+     - ECO log, memory trim lines
+   * - U5
+     - The six measured chains are all bank chains. The FIFO SRAMs have
+       their own pin load and placement.
+     - minor
+     - Stated in the SRAM clocks section. No FIFO chain has yet taken a
+       stage on a routed run.
+     - none
+
+The review found that these cases hold. Replayed on the options logged
+before the change, the first form took the same stage counts and moved
+banks 0, 3 and 5 one size up, and with each chain's own measured shift the
+six would route at about 14.5 to 17.2 ps. The correction only makes options
+with added stages later, so the stop on a stage whose options are all too
+late still holds, and an option without added stages is compared with one
+with them on consistent terms, since chains only resized moved 0.3 ps or
+less. SRAM clock pins are not flip-flop clock pins, so the change does not
+touch the insertion or skew limits.

@@ -1071,7 +1071,17 @@ lies in the window. The option nearest 14.5 ps in the window is taken, or the
 nearest at all where none is in it, among those that leave the paths
 launched by the SRAM and its setup and hold at its inputs at least 5 ps of
 slack (or the slack they had, if less). The new nets are timed at their
-pins' load until the route round routes them.
+pins' load until the route round routes them. On the run of 31cddd0 the six
+chains that got one stage read 2.0 to 4.2 ps less early after the route
+round than as timed, and those only resized within 0.3 ps. Each added stage
+brings two such nets, the cut one into it and the new one out of it, so
+every unrouted net of a chain counts 1.5 ps later than timed, and the
+launch and input hold slacks that the guard reads are lowered by the same
+amount, the input setup slack raised. An option with added stages counts as
+inside the window only from 12.2 to 17.0 ps, which keeps the spread of
+those six chains inside 11 to 18 ps. The figures were measured on bank
+chains with one added stage; two or three stages and the FIFO chains rest
+on the same count of nets, not on a routed run.
 
 Insertion budget
 ~~~~~~~~~~~~~~~~

@@ -14,6 +14,15 @@ set memory_slack_guard 5.0
 set memory_stage_master BUFx4_ASAP7_75t_SL
 set memory_sizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL}
 set memory_most_stages 3
+# an added stage's nets, the cut one into it and the new one out of it, are
+# timed without wire until the route round routes them. On the run of 31cddd0
+# the six chains with one added stage read 2.0 to 4.2 ps less early after that
+# round than as timed, and the chains only resized within 0.3 ps, so each such
+# net is counted 1.5 ps later, and an option with added stages is taken as
+# inside only from 12.2 to 17.0 ps, to hold the spread of those six
+set memory_net_delay 1.5
+set memory_added_window_low 12.2
+set memory_added_window_high 17.0
 
 source [file join [file dirname [info script]] memory_writers.tcl]
 
@@ -77,12 +86,18 @@ proc memory_trim_memories {} {
   return $memories
 }
 
-# the SRAMs outside the window, with their offsets
-proc memory_trim_outside { memories } {
+# the SRAMs outside the window, with their offsets; a chain with added
+# stages is judged by its correction until the route round
+proc memory_trim_outside { memories {corrections {}} } {
   set outside {}
   dict for {name entry} $memories {
-    set offset [memory_trim_offset $entry]
+    set timed [memory_trim_offset $entry]
+    set correction [expr {[dict exists $corrections $name] ? [dict get $corrections $name] : 0.0}]
+    set offset [expr {$timed - $correction}]
     set state [expr {$offset < $::memory_window_low || $offset > $::memory_window_high ? "outside" : "inside"}]
+    if { $correction != 0.0 } {
+      set state "$state as judged, [format %.1f $timed] ps as timed,"
+    }
     puts [format "memory trim: %s clock %.1f ps before its writers, %s %.0f to %.0f ps" $name $offset $state \
       $::memory_window_low $::memory_window_high]
     if { $state eq "outside" } {
@@ -90,6 +105,17 @@ proc memory_trim_outside { memories } {
     }
   }
   return $outside
+}
+
+proc memory_trim_correction { stages } {
+  return [expr {$stages > 0 ? $::memory_net_delay * ($stages + 1) : 0.0}]
+}
+
+proc memory_trim_window { stages } {
+  if { $stages > 0 } {
+    return [list $::memory_added_window_low $::memory_added_window_high]
+  }
+  return [list $::memory_window_low $::memory_window_high]
 }
 
 # the options of a chain, stages added and the last buffer's cell, are timed
@@ -124,17 +150,24 @@ proc memory_trim_one { name entry } {
     set inside 0
     foreach size $::memory_sizes {
       replace_cell $driver $size
-      set offset [memory_trim_offset $entry]
+      # a later SRAM clock costs its launch and input hold, and gives input setup
+      set correction [memory_trim_correction $stages]
+      set timed [memory_trim_offset $entry]
+      set offset [expr {$timed - $correction}]
       set slacks [memory_trim_slacks $entry]
-      puts [format "memory trim:   %s with %d buffers added and %s last: %.1f ps before its writers, launch %.1f ps, input setup %.1f ps, input hold %.1f ps" \
-        $name $stages $size $offset {*}[dict values $slacks]]
+      dict set slacks launch [expr {[dict get $slacks launch] - $correction}]
+      dict set slacks input_setup [expr {[dict get $slacks input_setup] + $correction}]
+      dict set slacks input_hold [expr {[dict get $slacks input_hold] - $correction}]
+      puts [format "memory trim:   %s with %d buffers added and %s last: %.1f ps before its writers as timed, %.1f ps as judged, launch %.1f ps, input setup %.1f ps, input hold %.1f ps" \
+        $name $stages $size $timed $offset {*}[dict values $slacks]]
       if { $offset >= $::memory_window_low } {
         set later_than_window 0
       }
       if { ![memory_trim_guarded $slacks $before] } {
         continue
       }
-      set in_window [expr {$offset >= $::memory_window_low && $offset <= $::memory_window_high}]
+      lassign [memory_trim_window $stages] low high
+      set in_window [expr {$offset >= $low && $offset <= $high}]
       set inside [expr {$inside || $in_window}]
       set distance [expr {abs($offset - $::memory_target) - ($in_window ? 1000.0 : 0.0)}]
       if { $best eq "" || $distance < [lindex $best 3] } {
@@ -161,16 +194,18 @@ proc memory_trim_one { name entry } {
     remove_buffers {*}$extra
   }
   replace_cell [memory_trim_driver $entry] $size
-  puts [format "memory trim: %s gets %d buffers and %s last, %.1f ps before its writers as timed" \
+  puts [format "memory trim: %s gets %d buffers and %s last, %.1f ps before its writers as judged" \
     $name $stages $size $offset]
+  return [memory_trim_correction $stages]
 }
 
 # every SRAM read again once all are trimmed; a buffer taken out again leaves
 # its nets without their extracted wires, so these figures can differ from the
 # options' by a few ps until the route round routes them
 proc memory_trim { memories outside } {
+  set corrections {}
   dict for {name offset} $outside {
-    memory_trim_one $name [dict get $memories $name]
+    dict set corrections $name [memory_trim_one $name [dict get $memories $name]]
   }
-  memory_trim_outside $memories
+  memory_trim_outside $memories $corrections
 }

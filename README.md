@@ -102,8 +102,12 @@ Open, with what is known of each:
   the ECO's route round, 6.5 to 17.6 ps in the ECO's own check after it. The
   six chains that got an added stage read 2.0 to 4.2 ps less early after
   routing; the likely cause, not traced, is that the trim times the added
-  stage's pins, which its extraction does not hold, without wire. Every SRAM
-  input meets setup and hold at sign-off.
+  stage's pins, which its extraction does not hold, without wire. Main now
+  counts each unrouted net of an added stage 1.5 ps later and takes such an
+  option only from 12.2 to 17.0 ps (Specification, SRAM clocks; design review
+  U1 to U5); on that run's routed database this chose options judged at 14.4
+  to 16.2 ps, not yet routed. Every SRAM input meets setup and hold at
+  sign-off.
 - Correlation, slack part: the seven worst endpoints end behind one net of
   68 loads whose routed delay to its far loads the global route puts 53 ps
   short (Technology, Fit of run 5d4b8d0, measured on the run of 0e2bdc3).
