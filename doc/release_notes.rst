@@ -108,8 +108,11 @@ an SRAM clock outside 10 to 20 ps (4245911, 414c271). The flow constraints
 set a fanout limit of 16 for repair (31cddd0, Technology, Fanout limit); a
 clean run of 31cddd0 reached the global route with +50.05 ps setup and
 +24.72 ps hold and 84,857 cells, against +50.38 ps, +25.17 ps and 83,920 in
-the run of 1.0 (run record Fanout limit of 16, trial to global route). A
-rebuild of main therefore does not give the figures of 1.0.
+the run of 1.0 (run record Fanout limit of 16, trial to global route). The
+SRAM clock trim counts the unrouted nets of an added stage as later than
+timed (3d23fd1), after the ECO of that run read its six chains with an added
+stage 2.0 to 4.2 ps less early after routing. A rebuild of main therefore
+does not give the figures of 1.0.
 
 Before 1.0
 ----------

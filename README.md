@@ -42,7 +42,7 @@ list: `clk` insertion (419.8 ps against 350 ps), the SRAM clock offsets
 and the stage margins. Scan shift, the reset X check, utilization, SLVT share,
 layers and the capacitance part of the correlation pass.
 
-Main has changed since that run in four ways that no full run has yet
+Main has changed since that run in five ways that no full run has yet
 shown. The stage timing of the own checks reads the constraints again once
 its parasitics are in place, as sign-off does, and the clock-tree stage
 reports functional timing after its shift-mode session (Technology, Margins).
@@ -56,7 +56,9 @@ loads was 5.1 to 36.9 ps short on average above 16 loads and within 1 ps
 below (Technology, Fanout limit); a trial to the global route kept its timing
 (+50.1 ps setup, +24.7 ps hold, no overflow) for about 940 more cells (run
 record Fanout limit of 16, trial to global route). A clean `make signoff` of
-31cddd0, with all four, has not yet finished. CI on a clean clone of 0544a76
+31cddd0, with all four, has not yet finished; its ECO led to a fifth
+change, the trim's count of the unrouted nets of an added stage (3d23fd1,
+Specification, SRAM clocks), which no run has routed yet. CI on a clean clone of 0544a76
 with an empty HOME passed its six steps in 49 minutes; the later commits change
 only documents and run records.
 
