@@ -56,7 +56,14 @@ loads was 5.1 to 36.9 ps short on average above 16 loads and within 1 ps
 below (Technology, Fanout limit); a trial to the global route kept its timing
 (+50.1 ps setup, +24.7 ps hold, no overflow) for about 940 more cells (run
 record Fanout limit of 16, trial to global route). A clean `make signoff` of
-31cddd0, with all four, has not yet finished; its ECO led to a fifth
+31cddd0, with all four, in an empty build folder with an empty HOME, gave
+`SIGNOFF PASS parity_delta_engine: 28 passed` (setup +22.6 ps at SS, hold
++14.7 ps functional and +5.45 ps shift at FF, clock pin slew 38.9 ps at TT,
+84,888 placed cells). Its own checks read `clk` insertion 397.9 ps and skew
+43.7 ps, the SRAM clocks 6.5 to 17.6 ps early, the correlation's capacitance
+within 1.1% and its slack part 22 of 233 endpoints over 15 ps, worst +137.9 ps
+at `gc_port` entry registers. Its run record is not yet written, and the
+figures above the table stay those of release 1.0. Its ECO led to a fifth
 change, the trim's count of the unrouted nets of an added stage (3d23fd1,
 Specification, SRAM clocks), which no run has routed yet. CI on a clean clone of 0544a76
 with an empty HOME passed its six steps in 49 minutes; the later commits change
