@@ -1256,6 +1256,24 @@ is tied low in the RTL and is driven by the chains after stitching, which
 removes the tie cells. Left in place, they drove nets that a written netlist
 names after the ports, so every ``scan_out`` had two drivers.
 
+``scan_en`` reaches 17,112 SE pins, those of the 16,632 scan flops and of
+the 480 clock gates. It has a buffer tree of its own
+(``flow/scan_enable_tree.tcl``), built after global placement in place of the
+buffers that the placement's fanout repair puts on the net. The pins are cut
+into groups of at most 16 by halving each group along the longer side of its
+bounding box, and a ``BUFx4`` at the centre of each group drives it. The
+``BUFx4`` cells are grouped the same way under ``BUFx8`` cells, and so on up
+to one ``BUFx12f`` beside the port's input buffer. At 8 banks that is 1,070,
+67 and 5 buffers under the root, five buffers from the port to a pin, and
+design repair adds repeaters where a net of the tree is too long for the slew
+limit. The functional constraints hold ``scan_en`` at 0. In ``shift`` it is
+timed from the port to the clock gates' enables, and it must arrive within
+the 6 ns that the port budget leaves of the 10 ns period. Without the tree,
+the fanout repair strung the pins along buffers in series: 37 deep on the run
+of 0e2bdc3, and 80 deep on the run of 31cddd0 with the fanout limit of 16,
+where the latest clock gate enable was 170.9 ps short at SS on the sign-off
+extraction.
+
 In the first placement run 16,605 of the 16,609 flops are scan flops at 8
 banks. Each chain holds about 1,040 flops, and one load takes about 10.4 us at
 100 MHz.
@@ -1286,7 +1304,8 @@ Modes
      - 1
      - 4 ns of 10 ns, all ports
 
-``scan_en`` and ``test_mode`` are held by case analysis in each mode. Both
+``test_mode`` is held by case analysis in each mode, and ``scan_en`` at the
+port in ``func`` and at the scan flops' SE pins in ``shift``. Both
 modes are timed at the SS and FF corners. Crossings between the clocks and
 reset paths are bounded at one ``clk`` period without a hold check. In
 ``shift`` both clocks are timed as one 100 MHz source.
@@ -1301,10 +1320,12 @@ Each input's hold is signed off in the mode that selects it.
 The flow places and repairs with the ``func`` constraints, with ``scan_en``
 left free but untimed. Scan input hold is repaired in a session in the
 ``shift`` mode after the tree, with the margin of the scan row of the
-technology set-up (``flow/shift_hold.tcl``). With SE held at 1 the kit's clock
-gate passes no rising edge in the timer, so the flow's shift sessions hold the
-scan flops' SE pins rather than the ``scan_en`` port, and every gated flop
-stays clocked (``flow/shift_case.tcl``, design review T3). The capture cycle,
+technology set-up (``flow/shift_hold.tcl``). With its test enable held at 1
+the kit's clock gate passes no rising edge in the timer, so the ``shift``
+constraints hold the scan flops' SE pins at 1 rather than the ``scan_en``
+port. Every gated flop stays clocked, and ``scan_en`` is timed from the port
+to the gates' enables (Technology, Shift mode and the clock gates; design
+review T3). The capture cycle,
 with ``scan_en`` at 0 and one tester clock on both pins, is not yet a mode of
 its own (design review T4).
 

@@ -1215,9 +1215,10 @@ has its hold check removed:
      - held unselected by ``scan_en``
 
 In shift mode the tester drives both clock pins from one source, so the
-clocks are timed together and no exception is needed. OpenSTA passes no edge
-through a clock gate whose test enable is held at 1, so in shift mode the
-registers behind the gates show as unclocked in the flow's own timing.
+clocks are timed together and no exception is needed. OpenSTA passes no rising
+edge through a clock gate whose test enable is held at 1, so the ``shift``
+constraints hold the scan flops' SE pins rather than the ``scan_en`` port
+(Shift mode and the clock gates).
 
 Floorplan and scan targets
 --------------------------
@@ -1344,3 +1345,24 @@ and the same holds for D. Both exceptions are ``set_false_path -hold`` from
 the registers to the one input, so the checks from the ports stay, and each
 input is still checked for hold in the mode that selects it. The case where
 ``scan_en`` changes is the ``func`` timing of the capture edge, which keeps D.
+
+Shift mode and the clock gates
+------------------------------
+
+The ``shift`` constraints hold ``scan_en`` at 1 on each scan flop's SE pin
+rather than on the port. OpenSTA 3.1.0 drops the rising arc from CLK to GCLK
+of ``ICGx4`` when the gate's test enable is held at 1, so with the case on the
+port every flop behind the 480 gates had no active edge in ``shift``, and
+sign-off's shift figures covered the ungated flops only (design review T3).
+The flow's own shift sessions moved the case to the SE pins from the first
+trial of the trunk; the committed constraints now do the same, so sign-off
+times the gated flops in ``shift`` and times ``scan_en`` from the port to the
+gates' enables within the port budget of 4 ns of 10 ns.
+
+On the run of 31cddd0, whose sign-off read the constraints with the case on
+the port (shift setup +1,377.7 ps at SS), a session with the case on the SE
+pins, on its routed database and sign-off extraction, timed all 16,632 scan
+inputs and read the worst setup at SS 170.9 ps short, at
+``banks[7].slice.write_register.lanes[6].gate.gate/SE``, and the worst hold at
+FF +5.5 ps. The cause is the ``scan_en`` net itself (Specification, Test and
+scan).

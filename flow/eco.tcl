@@ -4,9 +4,6 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ECO_INPUT)
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC_FILE)
-if { $::env(ECO_SDC_FILE) eq $::env(SHIFT_SDC_FILE) } {
-  source [file join [file dirname [info script]] shift_case.tcl]
-}
 source $::env(LAYER_PARASITICS_FILE)
 source [file join [file dirname [info script]] final_setup.tcl]
 set_dont_use $::env(DONT_USE_CELLS)

@@ -171,5 +171,8 @@ foreach chain $chains {
 }
 puts "lockup latches: $latches"
 
+# scan_en gets its own buffer tree in place of the buffers of placement
+source [file join [file dirname [info script]] scan_enable_tree.tcl]
+
 eliminate_dead_logic
 global_connect

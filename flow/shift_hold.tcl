@@ -8,7 +8,6 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/4_1_cts.odb
 set ::clock_tree_built 1
 read_sdc $::env(SHIFT_SDC_FILE)
-source [file join [file dirname [info script]] shift_case.tcl]
 source $::env(LAYER_PARASITICS_FILE)
 set_wire_rc -clock -layers {M6 M7}
 source [file join [file dirname [info script]] clock_nets.tcl]
@@ -31,5 +30,11 @@ estimate_parasitics -placement
 puts "shift hold after repair"
 report_worst_slack -min
 report_checks -path_delay min -group_path_count 5 -format end
+
+# shift setup, which no repair here changes, with scan_en timed to the
+# clock gates' enables (the scan flops' SE pins are held by case analysis)
+puts "shift setup after repair"
+report_worst_slack -max
+report_checks -path_delay max -group_path_count 3 -format end
 clock_nets_restore
 write_db $::env(RESULTS_DIR)/4_1_cts.odb

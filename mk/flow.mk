@@ -39,15 +39,15 @@ FLOW_SYNTH_INPUTS = $(FLOW_CONFIG) flow/stages/synth.mk flow/cells/clock_gate.sv
 	$(shell cat $(RTL_FILE_LIST) 2>/dev/null)
 FLOW_FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth flow/stages/floorplan.mk flow/floorplan.py flow/floorplan.tcl flow/pins.tcl \
 	flow/scan_replace.tcl flow/pdn.tcl $(wildcard tech/margins.csv) flow/set_rc.tcl tech/rc.csv
-FLOW_GLOBAL_PLACE_INPUTS = $(FLOW_STAMPS)/floorplan flow/stages/place.mk flow/pins.tcl flow/scan_stitch.tcl flow/connect_supply.tcl
+FLOW_GLOBAL_PLACE_INPUTS = $(FLOW_STAMPS)/floorplan flow/stages/place.mk flow/pins.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/connect_supply.tcl
 FLOW_PLACE_INPUTS = $(FLOW_STAMPS)/global_place flow/report_place.tcl
 FLOW_CTS_INPUTS = $(FLOW_STAMPS)/place flow/stages/cts.mk tech/margins.csv flow/cts_setup.tcl flow/clock_trunk.tcl flow/post_cts.tcl \
 	flow/clock_nets.tcl flow/clock_leaves.tcl flow/balance_clocks.tcl flow/memory_clocks.tcl flow/memory_writers.tcl flow/scan_order.tcl \
-	flow/shift_hold.tcl flow/shift_case.tcl $(SHIFT_SDC_FILE) scripts/stage_slack.tcl scripts/timing_session.tcl
+	flow/shift_hold.tcl $(SHIFT_SDC_FILE) scripts/stage_slack.tcl scripts/timing_session.tcl
 FLOW_GLOBAL_ROUTE_INPUTS = $(FLOW_STAMPS)/cts flow/stages/route.mk flow/global_route_setup.tcl flow/clock_nets.tcl flow/post_global_route.tcl \
 	tech/global_route.csv
 FLOW_ROUTE_INPUTS = $(FLOW_STAMPS)/global_route flow/pre_detail_route.tcl flow/post_detail_route.tcl
-FLOW_ECO_INPUTS = $(FLOW_STAMPS)/route flow/eco.tcl flow/memory_trim.tcl flow/memory_writers.tcl flow/eco_route.tcl flow/shift_case.tcl flow/final_setup.tcl flow/global_route_setup.tcl flow/clock_nets.tcl \
+FLOW_ECO_INPUTS = $(FLOW_STAMPS)/route flow/eco.tcl flow/memory_trim.tcl flow/memory_writers.tcl flow/eco_route.tcl flow/final_setup.tcl flow/global_route_setup.tcl flow/clock_nets.tcl \
 	$(FUNC_SDC_FILE) $(SHIFT_SDC_FILE)
 FLOW_FINAL_INPUTS = $(FLOW_STAMPS)/eco flow/final_setup.tcl flow/final_timing.tcl
 

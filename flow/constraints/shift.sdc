@@ -14,26 +14,34 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # test inputs
-# shift holds scan_en and test_mode high, so every scan flop takes its scan input and the
-# reset synchronizers pass the reset pins straight through
-set_case_analysis 1 [get_ports scan_en]
+# shift holds test_mode high, so the reset synchronizers pass the reset pins straight through
 set_case_analysis 1 [get_ports test_mode]
 
-# data inputs of the scan flops
-# the Liberty gives D one hold check without a condition beside the two that need SE low, and
-# case analysis leaves that one in place. With scan_en held at 1 every scan flop takes SI, so D
-# hold guards no data while shifting (Technology, Scan flop timing checks). It is signed off
-# in the func mode, where SE is 0; paths from the ports keep their check.
+# scan flop inputs
 set data_inputs {}
+set shift_enables {}
 foreach register [all_registers -cells] {
     if {[string match SDFH* [get_property $register ref_name]]} {
         foreach pin [get_pins -of_objects $register -filter "direction == input"] {
-            if {[get_property $pin lib_pin_name] eq "D"} {
-                lappend data_inputs $pin
+            switch [get_property $pin lib_pin_name] {
+                D { lappend data_inputs $pin }
+                SE { lappend shift_enables $pin }
             }
         }
     }
 }
+
+# scan_en is held high at each scan flop's SE pin, not at the port, so every scan flop takes
+# its scan input. Held at the port it would also hold the clock gates' test enables, and the
+# kit's clock gate then passes no rising edge in the timer, which leaves every flop behind a
+# gate unclocked (Technology, Constraints). Free at the port, scan_en is timed to the gates'
+# enables within the port budget.
+set_case_analysis 1 $shift_enables
+
+# the Liberty gives D one hold check without a condition beside the two that need SE low, and
+# case analysis leaves that one in place. With SE held at 1 every scan flop takes SI, so D
+# hold guards no data while shifting (Technology, Scan flop timing checks). It is signed off
+# in the func mode, where SE is 0; paths from the ports keep their check.
 if {[llength $data_inputs]} {
     set_false_path -hold -from [all_registers] -to $data_inputs
 }
