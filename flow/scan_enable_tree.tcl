@@ -8,10 +8,11 @@
 # are grouped the same way, level by level, up to a root by the input buffer.
 # Design repair later adds repeaters where a net of the tree is too long.
 
-set scan_enable_fanout 16
-set scan_enable_leaf_cell BUFx4_ASAP7_75t_L
-set scan_enable_branch_cell BUFx8_ASAP7_75t_L
-set scan_enable_root_cell BUFx12f_ASAP7_75t_L
+# the flow sources its hooks inside a procedure, so the settings are global
+set ::scan_enable_fanout 16
+set ::scan_enable_leaf_cell BUFx4_ASAP7_75t_L
+set ::scan_enable_branch_cell BUFx8_ASAP7_75t_L
+set ::scan_enable_root_cell BUFx12f_ASAP7_75t_L
 
 proc scan_enable_is_buffer { inst } {
   set master [$inst getMaster]
