@@ -398,12 +398,13 @@ uncertainty, and in ``shift`` one 100 MHz clock drives both pins.
        clocked.
      - serious
      - Fixed in the flow: its shift sessions (``flow/shift_hold.tcl`` and
-       the shift round of ``make eco``) move the case analysis to the SE
-       pins of the scan flops (``flow/shift_case.tcl``). On the trial's
-       clock-tree database the session then saw 687 scan inputs below hold
-       in place of a handful, and repaired them. The sign-off constraints
-       keep the case analysis on the port. A count of unclocked register
-       pins in each mode is not yet written.
+       the shift round of ``make eco``) moved the case analysis to the SE
+       pins of the scan flops. On the trial's clock-tree database the
+       session then saw 687 scan inputs below hold in place of a handful,
+       and repaired them. Since 141c51e the ``shift`` constraints
+       themselves hold the SE pins (finding S4 below), so sign-off clocks
+       the gated flops too. A count of unclocked register pins in each
+       mode is not yet written.
      - shift session log (hold endpoints before repair), sign-off shift
        mode
    * - T4
@@ -846,3 +847,74 @@ late still holds, and an option without added stages is compared with one
 with them on consistent terms, since chains only resized moved 0.3 ps or
 less. SRAM clock pins are not flip-flop clock pins, so the change does not
 touch the insertion or skew limits.
+
+The ninth change gives ``scan_en`` a buffer tree of its own after global
+placement and moves the ``shift`` case analysis from the ``scan_en`` port to
+the scan flops' SE pins (Test and scan, Modes). It was reviewed against the
+requirements and the change as described with it (loads, levels, cells and
+the 6 ns budget); the changed section itself did not reach the review, so its
+wording was not checked there. The review ran the tree script on a copy of
+the globally placed database of the run of 31cddd0, then design repair and
+detailed placement with the platform's settings, and timed the result with
+placement parasitics and ideal clocks. It read the functional and ``shift``
+constraints but not the flow's own, which leave ``scan_en`` free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 10 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The root stands by the input buffer at the south edge and drives the
+       five top branches over a net of 392.5 um and 93 fF. With ``scan_en``
+       held at 0, design repair passes over the constant net and leaves
+       the five branch inputs at 634 to 1,340 ps of slew against 320 ps.
+       With the case lifted, the same repair inserts two buffers on that
+       net.
+     - serious
+     - Not a fault of the flow as it runs. The flow constraints leave
+       ``scan_en`` free behind a false path (``flow/constraints/flow.sdc``),
+       so design repair sees the net; it is the same repair that built the
+       80-deep chain. On the run of 3a69260 it put two ``BUFx8`` repeaters
+       on the root net, and the worst slew on the tree after placement was
+       310.5 ps at SS on placement parasitics.
+     - sign-off electrical check
+   * - S2
+     - The 16,632 scan flop SE pins have no timing check in any mode: held
+       at 0 in ``func`` and at 1 in ``shift``. With the case lifted the
+       latest reaches its pin at 5,053 ps with 4,856 ps to spare, so
+       nothing misses today, but no report would show a later miss.
+     - minor
+     - Open. The change of ``scan_en`` between shift and capture belongs to
+       the capture mode of T4, which is not yet written.
+     - none
+   * - S3
+     - The count of loads read as 17,112 scan flops and 480 gates, which
+       does not give the 1,070 leaves.
+     - minor
+     - Fixed. The text gives 17,112 SE pins, 16,632 of scan flops and 480
+       of clock gates.
+     - none
+   * - S4
+     - The ``shift`` constraints held the ``scan_en`` port at 1, and only
+       the flow's shift sessions moved the case to the SE pins. Read alone,
+       as sign-off reads them, they time no path to a clock gate's enable
+       and none to a gated flop.
+     - serious
+     - Fixed. The ``shift`` constraints hold the SE pins and leave the port
+       free, and the flow's sessions read them as they are.
+     - sign-off slack check in ``shift``
+
+The review found that these cases hold. Every SE pin has one driver, no net
+of the tree has more than 16 loads, and the levels are 1,070, 67 and 5 under
+the root. The input buffer (``HB3xp67``) is kept as the root's driver. No
+buffer of the tree lands outside the core; 27 land on SRAMs and detailed
+placement moves them off by at most 18.1 um. In ``shift`` at SS the clock
+gates' enables have 4,884 ps to spare, against 67 ps through the 80-deep
+chain with the same parasitics, and 524 ps (SS) and 365 ps (FF) of hold with
+ideal clocks. Design repair with ``scan_en`` held neither removes nor resizes
+the tree.

@@ -111,8 +111,21 @@ clean run of 31cddd0 reached the global route with +50.05 ps setup and
 the run of 1.0 (run record Fanout limit of 16, trial to global route). The
 SRAM clock trim counts the unrouted nets of an added stage as later than
 timed (3d23fd1), after the ECO of that run read its six chains with an added
-stage 2.0 to 4.2 ps less early after routing. A rebuild of main therefore
-does not give the figures of 1.0.
+stage 2.0 to 4.2 ps less early after routing. With that count, the ECO of
+the same run put all twelve SRAM clocks at 13.3 to 17.6 ps after its route
+round (run record Clean run of 31cddd0 with the fanout limit).
+
+That run also showed a fault that the sign-off of 1.0 could not see. The
+``shift`` constraints held ``scan_en`` at 1 on the port, which in the timer
+stops the rising edge at every clock gate, so sign-off timed the shift mode
+of the ungated flops only. The flow's ECO timed the rest in a session of its
+own, and in 1.0 it read the shift setup at SS as +1,259.6 ps and repaired the
+shift hold at FF. With the fanout limit, placement strung ``scan_en`` along
+80 buffers in series and the latest clock gate enable was 170.9 ps short at
+SS. Since 141c51e, ``scan_en`` has a buffer tree of its own and the
+``shift`` constraints hold the scan flops' SE pins instead of the port, so
+sign-off itself now times the gated flops and ``scan_en`` in ``shift``. A
+rebuild of main therefore does not give the figures of 1.0.
 
 Before 1.0
 ----------
