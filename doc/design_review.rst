@@ -632,15 +632,19 @@ The fixes below were then tried together as trial 8 of that record.
        before repair, -52.5 ps into ``fifo.macros[2]`` against -21.5 ps before
        the change.
      - serious
-     - Open. A rewrite with the timer's own netlist commands was started and
-       left out: ``make_net`` made nets that neither the database nor
-       ``get_nets`` then found. Trial 8's log gives 13.5 to 19.5 ps, but
+     - Fixed in the ECO. A rewrite with the timer's own netlist commands
+       was started and left out: ``make_net`` made nets that neither the
+       database nor ``get_nets`` then found. Trial 8's log gives 13.5 to
+       19.5 ps, but
        from the same procedure, so it is not taken as a measurement. On the
        run of 0e2bdc3 the own clock check read the four FIFO SRAM clocks
        20.0 to 21.2 ps early on the sign-off extraction, and the bank SRAMs
        9.4 to 25.4 ps. The seventh change, below, times each SRAM again on
-       the routed block's extraction in the ECO; the row stays open until a
-       full run with it.
+       the routed block's extraction in the ECO. Fixed with the eighth
+       change: on the run of 31cddd0 with its ECO at 5e7a55c the own clock
+       check read all twelve SRAM clocks at 13.3 to 17.6 ps early on the
+       sign-off extraction, the FIFO SRAMs at 14.0 to 15.3 ps, and sign-off
+       passed. The chain procedure at the clock tree is unchanged.
      - sign-off slack, hold at the SRAM inputs
    * - M4
      - Six flops of one FIFO-row lane reach 71.9 ps of clock pin slew at TT

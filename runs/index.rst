@@ -388,11 +388,20 @@ design area that OpenROAD reports (macros, taps and cells).
      - 0
      - not run
      - 42,107
+   * - clean run of 31cddd0 with the fanout limit (Clean run of 31cddd0 with the fanout limit), sign-off's own figures, SIGNOFF PASS
+     - 31cddd0
+     - sign-off
+     - 22.6
+     - 0
+     - 5.45 (shift), 14.7 (func)
+     - 0
+     - pass
+     - 79,560 die, 13,262 cells
 
 The records are ``place_first.rst``, ``place_second.rst``, ``cts_first.rst``,
 ``cts_second.rst``, ``cts_third.rst``, ``route_first.rst``, ``signoff_first.rst``,
 ``signoff_second.rst``, ``cts_trunk.rst``, ``eco_first.rst``, ``cts_direct.rst``,
-``eco_second.rst``, ``signoff_third.rst``, ``rebuild_gr.rst``, ``clock_layers.rst``, ``tap_balance.rst``, ``signoff_fourth.rst``, ``signoff_fifth.rst``, ``signoff_sixth.rst``, ``signoff_seventh.rst`` and ``fanout_trial.rst`` in this folder, and ``signoff.csv`` holds the main
+``eco_second.rst``, ``signoff_third.rst``, ``rebuild_gr.rst``, ``clock_layers.rst``, ``tap_balance.rst``, ``signoff_fourth.rst``, ``signoff_fifth.rst``, ``signoff_sixth.rst``, ``signoff_seventh.rst``, ``fanout_trial.rst`` and ``signoff_eighth.rst`` in this folder, and ``signoff.csv`` holds the main
 figures that sign-off's record check compares, which the run of 0e2bdc3 met
 within 2%. From the clock tree
 on, setup and hold are with propagated clocks and after the stage's repair
