@@ -1364,5 +1364,8 @@ the port (shift setup +1,377.7 ps at SS), a session with the case on the SE
 pins, on its routed database and sign-off extraction, timed all 16,632 scan
 inputs and read the worst setup at SS 170.9 ps short, at
 ``banks[7].slice.write_register.lanes[6].gate.gate/SE``, and the worst hold at
-FF +5.5 ps. The cause is the ``scan_en`` net itself (Specification, Test and
+FF +5.5 ps. With the constraints of 383c4e4, ``signoff run --only slack`` on
+the database of that run's second ECO failed setup in ``shift`` at SS by
+177.3 ps on the same path, 9 of 37,412 endpoints, and passed shift hold at
+every corner. The cause is the ``scan_en`` net itself (Specification, Test and
 scan).

@@ -270,7 +270,15 @@ and its ECO's shift session read +1,259.6 ps at SS. The flow constraints leave
 141c51e builds a tree for ``scan_en`` after global placement (Specification,
 Test and scan) and moves the case analysis of the ``shift`` constraints to
 the SE pins, so that sign-off clocks the gated flops and times ``scan_en``
-to the gates' enables. The change had its design review (S1 to S4).
+to the gates' enables. The change had its design review (S1 to S4). With
+the constraints of 383c4e4 in the second pass's checkout, ``signoff run
+--only slack`` on that pass's database failed::
+
+   fail setup/shift/SS: -0.17728 ns (at least 0), scan_en to banks[7].slice.write_register.lanes[6].gate.gate/SE; 9 of 37412 endpoints miss, by 0.9264 ns in all
+   SIGNOFF FAIL parity_delta_engine (not signed off): 0 passed; failed: slack; ...
+
+The same path passed at TT (+1.752 ns) and FF (+2.753 ns), and shift hold
+passed at every corner (+5.45 ps at FF) with the gated flops now clocked.
 
 What this run decided
 ---------------------

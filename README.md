@@ -31,43 +31,38 @@ session stop came during the detailed route; the clone was brought to
 c2f5057, which changes only documents, the run record and the pending list,
 and `make signoff` resumed in the same checkout, keeping every stage up to the
 global route by its content stamp (run record Clean run of 0e2bdc3 with the
-fit of 5d4b8d0). Every figure below comes from that run unless named. It is
-release 1.0 (doc/release_notes.rst). Setup is +23.2 ps at SS, hold +13.5 ps
-(functional) and +4.3 ps (shift) at FF, the clock pin slew 31.0 ps at TT, and
-no pin is over a slew or capacitance limit.
+fit of 5d4b8d0). It is release 1.0 (doc/release_notes.rst). Setup is +23.2 ps
+at SS, hold +13.5 ps (functional) and +4.3 ps (shift) at FF, the clock pin
+slew 31.0 ps at TT, and no pin is over a slew or capacitance limit. The table
+below gives that run's figures unless a row names another.
 
-Four of the project's own checks stay open, each named in the pending
-list: `clk` insertion (419.8 ps against 350 ps), the SRAM clock offsets
-(9.4 to 25.4 ps early against 10 to 20 ps), the slack part of the correlation
-and the stage margins. Scan shift, the reset X check, utilization, SLVT share,
-layers and the capacitance part of the correlation pass.
+The latest full sign-off is the run of 31cddd0 (fanout limit of 16 for
+repair), whose ECO ran a second time at 5e7a55c with the SRAM clock trim's
+count of unrouted nets: `SIGNOFF PASS parity_delta_engine: 28 passed`, setup
++20.7 ps at SS, hold +17.9 ps (functional) and +5.45 ps (shift) at FF,
+84,888 placed cells (run record Clean run of 31cddd0 with the fanout limit).
+Its own clock check puts the twelve SRAM clocks at 13.3 to 17.6 ps early,
+inside the specification's 10 to 20 ps, so of the own checks only `clk`
+insertion (398.0 ps against 350 ps), the slack part of the correlation and
+the stage margins stay open, each named in the pending list.
 
-Main has changed since that run in five ways that no full run has yet
-shown. The stage timing of the own checks reads the constraints again once
-its parasitics are in place, as sign-off does, and the clock-tree stage
-reports functional timing after its shift-mode session (Technology, Margins).
-The ECO's functional round trims each SRAM clock chain on the routed block's
-extraction (Specification, SRAM clocks), which on this run's routed database
-put all twelve SRAMs at 11.3 to 17.6 ps before its route round; the change
-had the design review T1 to T6. The own clock check now fails an SRAM clock
-outside the window. The flow constraints set a fanout limit of 16 for repair,
-since on this run the global-route estimate of the wire delay to a net's far
-loads was 5.1 to 36.9 ps short on average above 16 loads and within 1 ps
-below (Technology, Fanout limit); a trial to the global route kept its timing
-(+50.1 ps setup, +24.7 ps hold, no overflow) for about 940 more cells (run
-record Fanout limit of 16, trial to global route). A clean `make signoff` of
-31cddd0, with all four, in an empty build folder with an empty HOME, gave
-`SIGNOFF PASS parity_delta_engine: 28 passed` (setup +22.6 ps at SS, hold
-+14.7 ps functional and +5.45 ps shift at FF, clock pin slew 38.9 ps at TT,
-84,888 placed cells). Its own checks read `clk` insertion 397.9 ps and skew
-43.7 ps, the SRAM clocks 6.5 to 17.6 ps early, the correlation's capacitance
-within 1.1% and its slack part 22 of 233 endpoints over 15 ps, worst +137.9 ps
-at `gc_port` entry registers. Its run record is not yet written, and the
-figures above the table stay those of release 1.0. Its ECO led to a fifth
-change, the trim's count of the unrouted nets of an added stage (3d23fd1,
-Specification, SRAM clocks), which no run has routed yet. CI on a clean clone of 0544a76
-with an empty HOME passed its six steps in 49 minutes; the later commits change
-only documents and run records.
+That run showed a fault that sign-off could not see. The `shift` constraints
+held `scan_en` at 1 on the port, which in the timer stops the rising edge at
+every clock gate, so sign-off timed the shift mode of the ungated flops only.
+With the fanout limit, placement had strung `scan_en` along 80 buffers in
+series, and the latest clock gate enable was 170.9 ps short at SS; with
+main's `shift` constraints, `signoff run --only slack` on the database of the
+second ECO fails shift setup at SS by 177.3 ps on that path. Main now
+gives `scan_en` a buffer tree of its own after global placement and holds the
+scan flops' SE pins in the `shift` constraints instead of the port
+(Specification, Test and scan; design review S1 to S4). A clean run of
+3a69260 with both reached the global route with +50.68 ps setup and
++25.47 ps hold, no overflow and 84,634 cells, and `scan_en` reached the
+latest gate enable 648 ps after the port on placement parasitics (run record
+Clean run of 3a69260 with the scan_en tree). It has not yet been routed or
+signed off. CI on a clean clone of 383c4e4 with an empty HOME passed its
+six steps in 44 minutes; the later commits change only documents, run
+records and the pending list.
 
 | target (the specification's) | measured (run of 0e2bdc3 unless named) | state |
 |---|---|---|
@@ -81,11 +76,11 @@ only documents and run records.
 | 16 scan chains | 16 chains, shift simulation passes on the final netlist (1,110 shift cycles) | met |
 | no control output unknown after reset | four-state simulation passes on the final netlist | met |
 | SLVT at most 25% of cells | 5.33% | met |
-| clock insertion at most 350 ps, skew at most 80 ps | `clk` 419.8 ps and 37.9 ps, `apb_pclk` 311.2 ps and 46.8 ps, on the sign-off extraction; insertion missed by four attempts (run records Designed clock trunk, Lane gates driving their flops, Clean run of 47106f4 with the hold ECO), the trunk to the taps alone 224 to 270 ps | insertion missed, skew met |
-| SRAM clock 10 to 20 ps early against its own bank or the FIFO | 9.4 to 25.4 ps (banks 0 to 2 at 22.0 to 25.4 ps, bank 7 at 9.4 ps); with the ECO trim, the run of 31cddd0 read 10.7 to 18.4 ps as timed before the ECO's route round and 6.5 to 17.6 ps after it (ECO check, not yet signed off) | missed |
+| clock insertion at most 350 ps, skew at most 80 ps | `clk` 419.8 ps and 37.9 ps (398.0 ps and 43.8 ps on the run of 31cddd0), `apb_pclk` 311.2 ps and 46.8 ps, on the sign-off extraction; insertion missed by four attempts (run records Designed clock trunk, Lane gates driving their flops, Clean run of 47106f4 with the hold ECO), the trunk to the taps alone 224 to 270 ps | insertion missed, skew met |
+| SRAM clock 10 to 20 ps early against its own bank or the FIFO | 9.4 to 25.4 ps in 1.0; 13.3 to 17.6 ps on the run of 31cddd0 with its ECO at 5e7a55c (own clock check on the sign-off extraction) | met on the latest run, missed in 1.0 |
 | static IR drop at most 2.5% per rail | 1.01% at 111.4 mW (SRAM power estimated) | met |
 | signals on M1 to M7, M8 and M9 power | no signal wire above M7 | met |
-| global route against extraction, 5% per layer and 15 ps | with the fit of run 5d4b8d0: M2 to M7 within 1.0%; 36 of 250 endpoints over 15 ps, worst +64.8 ps | capacitance met, slack missed |
+| global route against extraction, 5% per layer and 15 ps | with the fit of run 5d4b8d0: M2 to M7 within 1.0%; 36 of 250 endpoints over 15 ps, worst +64.8 ps; 22 of 228 on the run of 31cddd0, eight of them through hold buffers that the ECO added after the global route | capacitance met, slack missed |
 | every stage meets its margin | with the margins of run 5d4b8d0: placement setup -21.8 ps against 385, clock tree 11.2 ps setup against 60 and 15.7 ps hold against 65, global route 51.3 ps setup against 50 and 24.6 ps hold against 25 | missed |
 | testbench coverage 90% lines and branches | 100% lines, 99.03% branches | met |
 | mutants 26 of 30, 14 of 20 in control logic | 30 of 30, 19 of 20, survivor 98 as before | met |
@@ -96,33 +91,31 @@ full size with its testbench (twelve runs, all passing), the scheduling test
 at 6, 8 and 10 banks, the constraints of both modes, placement within the
 floorplan, routing with no router violations, DRC and LVS, equivalence,
 crossings, gate-level simulation, IR drop, setup and hold in both modes,
-clock skew, the port register window and clock pin slew, slew and
-capacitance limits, the hand-off views with their model check, sign-off as a
+clock skew, the port register window and clock pin slew, the SRAM clock
+offsets (on the latest run), slew and capacitance limits, the hand-off views with their model check, sign-off as a
 whole, and the project's own checks with their self-tests.
 
 Open, with what is known of each:
 
-- Clock insertion: the latest `clk` flop is at 419.8 ps against 350 ps. The
-  trunk from the pin to the taps takes 224 to 270 ps, and four attempts have
-  missed it. The trees below the taps (design review M2) are unchanged.
-- SRAM clock offsets: the chains are cut on placement estimates at the clock
-  tree, and the routed block lands at 9.4 to 25.4 ps. The ECO trim on main
-  was first routed in the run of 31cddd0: 10.7 to 18.4 ps as timed before
-  the ECO's route round, 6.5 to 17.6 ps in the ECO's own check after it. The
-  six chains that got an added stage read 2.0 to 4.2 ps less early after
-  routing; the likely cause, not traced, is that the trim times the added
-  stage's pins, which its extraction does not hold, without wire. Main now
-  counts each unrouted net of an added stage 1.5 ps later and takes such an
-  option only from 12.2 to 17.0 ps (Specification, SRAM clocks; design review
-  U1 to U5); on that run's routed database this chose options judged at 14.4
-  to 16.2 ps, not yet routed. Every SRAM input meets setup and hold at
-  sign-off.
-- Correlation, slack part: the seven worst endpoints end behind one net of
-  68 loads whose routed delay to its far loads the global route puts 53 ps
-  short (Technology, Fit of run 5d4b8d0, measured on the run of 0e2bdc3).
-  Over all nets, the estimate is 5.1 to 36.9 ps short on average above 16
-  loads and within 1 ps below; the fanout limit of 16 on main aims at this
-  and has been shown to the global route only (Technology, Fanout limit).
+- Clock insertion: the latest `clk` flop is at 419.8 ps against 350 ps in
+  1.0 and 398.0 ps on the run of 31cddd0. The trunk from the pin to the taps
+  takes 224 to 270 ps, and four attempts have missed it. The trees below the
+  taps (design review M2) are unchanged.
+- `scan_en` in shift: main's tree and `shift` constraints have reached the
+  global route in a clean run (above); the routed block and its sign-off,
+  with `scan_en` timed to the clock gates' enables, are not yet run. The
+  scan flops' own SE pins are held in every mode, so the change of
+  `scan_en` between shift and capture is not timed (design review S2, with
+  the capture mode of T4).
+- Correlation, slack part: on the run of 0e2bdc3 the seven worst endpoints
+  end behind one net of 68 loads whose routed delay to its far loads the
+  global route puts 53 ps short (Technology, Fit of run 5d4b8d0). Over all
+  nets, the estimate is 5.1 to 36.9 ps short on average above 16 loads and
+  within 1 ps below, hence the fanout limit of 16 (Technology, Fanout
+  limit). On the run of 31cddd0, 22 endpoints are over 15 ps; the worst
+  eight pass through hold buffers that the ECO's shift round added after the
+  global route, so there the check compares two netlists, and the other 14
+  read -26.8 to +47.6 ps.
 - Stage margins: the placement setup margin (385 ps) is the hold delay that
   the clock-tree repair puts on input paths under its 65 ps hold margin (387
   ps at SS on the worst of them); no placement meets it. The clock-tree
