@@ -397,11 +397,20 @@ design area that OpenROAD reports (macros, taps and cells).
      - 0
      - pass
      - 79,560 die, 13,262 cells
+   * - ``scan_en`` tree, shift case on the SE pins (Clean run of 3a69260 with the scan_en tree)
+     - 3a69260 (synthesis and floorplan from 141c51e, same stage inputs)
+     - ECO (in progress); the detailed route was killed by the memory limit, started again and finished with 0 violations
+     - 50.7
+     - 0
+     - 25.5
+     - 0
+     - 0 (router)
+     - 42,123
 
 The records are ``place_first.rst``, ``place_second.rst``, ``cts_first.rst``,
 ``cts_second.rst``, ``cts_third.rst``, ``route_first.rst``, ``signoff_first.rst``,
 ``signoff_second.rst``, ``cts_trunk.rst``, ``eco_first.rst``, ``cts_direct.rst``,
-``eco_second.rst``, ``signoff_third.rst``, ``rebuild_gr.rst``, ``clock_layers.rst``, ``tap_balance.rst``, ``signoff_fourth.rst``, ``signoff_fifth.rst``, ``signoff_sixth.rst``, ``signoff_seventh.rst``, ``fanout_trial.rst`` and ``signoff_eighth.rst`` in this folder, and ``signoff.csv`` holds the main
+``eco_second.rst``, ``signoff_third.rst``, ``rebuild_gr.rst``, ``clock_layers.rst``, ``tap_balance.rst``, ``signoff_fourth.rst``, ``signoff_fifth.rst``, ``signoff_sixth.rst``, ``signoff_seventh.rst``, ``fanout_trial.rst``, ``signoff_eighth.rst`` and ``scan_enable_tree.rst`` in this folder, and ``signoff.csv`` holds the main
 figures that sign-off's record check compares, which the run of 0e2bdc3 met
 within 2%. From the clock tree
 on, setup and hold are with propagated clocks and after the stage's repair
