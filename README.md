@@ -58,9 +58,11 @@ scan flops' SE pins in the `shift` constraints instead of the port
 (Specification, Test and scan; design review S1 to S4). A clean run of
 3a69260 with both reached the global route with +50.68 ps setup and
 +25.47 ps hold, no overflow and 84,634 cells, and `scan_en` reached the
-latest gate enable 648 ps after the port on placement parasitics (run record
-Clean run of 3a69260 with the scan_en tree). It has not yet been routed or
-signed off. CI on a clean clone of 383c4e4 with an empty HOME passed its
+latest gate enable 648 ps after the port on placement parasitics. Its
+detailed route finished with no violation, and the ECO's shift round read the
+shift setup at SS as +1,397.0 ps on the routed extraction, against -171.6 ps
+on the run of 31cddd0 (run record Clean run of 3a69260 with the scan_en
+tree). Its ECO route round, final stage and sign-off have not yet run. CI on a clean clone of 383c4e4 with an empty HOME passed its
 six steps in 44 minutes; the later commits change only documents, run
 records and the pending list.
 
@@ -102,8 +104,8 @@ Open, with what is known of each:
   takes 224 to 270 ps, and four attempts have missed it. The trees below the
   taps (design review M2) are unchanged.
 - `scan_en` in shift: main's tree and `shift` constraints have reached the
-  global route in a clean run (above); the routed block and its sign-off,
-  with `scan_en` timed to the clock gates' enables, are not yet run. The
+  ECO in a clean run (above); that run's sign-off, with `scan_en` timed to
+  the clock gates' enables, is not yet run. The
   scan flops' own SE pins are held in every mode, so the change of
   `scan_en` between shift and capture is not timed (design review S2, with
   the capture mode of T4).
