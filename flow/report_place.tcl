@@ -50,9 +50,14 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew cap
 puts "worst paths, slow corner"
 report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -format summary
 
-# placement may miss by 5% of the period, left to repair after the clock tree
+# judged against the placement setup margin of tech/margins.csv, as the stage margin check judges it
+set margin $::env(PLACE_SETUP_MARGIN)
+if {![string is double -strict $margin]} {
+  error "placement setup margin '$margin' is not a number"
+}
 set worst [sta::worst_slack -max]
-puts [format "placed worst slack %.1f ps against -46.85 ps: %s" $worst [expr {$worst >= -46.85 ? "met" : "missed"}]]
+puts [format "placed worst slack %.1f ps against the placement setup margin of %+.1f ps: %s" \
+  $worst $margin [expr {$worst >= $margin ? "met" : "missed"}]]
 
 # pictures of the placement and of routing congestion, without the supply grid
 set picture_options {}

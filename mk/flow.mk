@@ -40,7 +40,7 @@ FLOW_SYNTH_INPUTS = $(FLOW_CONFIG) flow/stages/synth.mk flow/cells/clock_gate.sv
 FLOW_FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth flow/stages/floorplan.mk flow/floorplan.py flow/floorplan.tcl flow/pins.tcl \
 	flow/scan_replace.tcl flow/pdn.tcl $(wildcard tech/margins.csv) flow/set_rc.tcl tech/rc.csv
 FLOW_GLOBAL_PLACE_INPUTS = $(FLOW_STAMPS)/floorplan flow/stages/place.mk flow/pins.tcl flow/scan_stitch.tcl flow/scan_enable_tree.tcl flow/connect_supply.tcl
-FLOW_PLACE_INPUTS = $(FLOW_STAMPS)/global_place flow/report_place.tcl
+FLOW_PLACE_INPUTS = $(FLOW_STAMPS)/global_place flow/report_place.tcl tech/margins.csv
 FLOW_CTS_INPUTS = $(FLOW_STAMPS)/place flow/stages/cts.mk tech/margins.csv flow/cts_setup.tcl flow/clock_trunk.tcl flow/post_cts.tcl \
 	flow/clock_nets.tcl flow/clock_leaves.tcl flow/balance_clocks.tcl flow/memory_clocks.tcl flow/memory_writers.tcl flow/scan_order.tcl \
 	flow/shift_hold.tcl $(SHIFT_SDC_FILE) scripts/stage_slack.tcl scripts/timing_session.tcl
@@ -85,7 +85,7 @@ FLOW_GLOBAL_PLACE_COMMAND = $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 
 FLOW_PLACE_COMMAND = $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc && \
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place \
+	$(ORFS) run PLACE_SETUP_MARGIN=$(call margin,placement,2) RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place \
 	> $(FLOW_BUILD)/report_place.log 2>&1
 
 # repair margins of a stage from the technology set-up, in ps

@@ -121,10 +121,23 @@ set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 # resets
 set resets [get_ports {rst_n apb_presetn}]
 # rst_n and apb_presetn are asserted asynchronously and released through the reset synchronizers
-# (Interface, Resets). One clk period bounds their paths to the synchronizers and to the gated
-# ready and valid outputs, and hold is not checked since the release is resynchronized.
+# (Interface, Resets). The assertion clears both flops of each synchronizer through their clear
+# arc (RESETN to QN), and the synchronizer's output then gates the domain's ready and valid
+# outputs at once. The timer times preset and clear arcs only when they are enabled, so that
+# the assertion paths through the synchronizers are timed.
+sta::set_preset_clr_arcs_enabled 1
+# One clk period bounds every path from the two reset pins: to the synchronizers' data and reset
+# pins, through their clear arcs to the registers that take the synchronized reset in each
+# domain and to the apb_pclk registers that see the clk domain's reset state, and from rst_n to
+# host_tready, gc_tready, cmd_ready, parity_tvalid and cmd_rsp_valid, where the port's output
+# delay is counted, so that the path from the pin to the port is held to 937 ps less that
+# port's output budget. Hold is not checked, since the release is resynchronized.
 set_max_delay -ignore_clock_latency $clk_period -from $resets
 set_false_path -hold -from $resets
+# apb_presetn's path through the apb_pclk synchronizer to apb_pready is bounded at one apb_pclk
+# period with the port's output delay counted, so 6,000 ps from pin to port, as on every other
+# apb_pclk output
+set_max_delay -ignore_clock_latency 10000 -from [get_ports apb_presetn] -to [get_ports apb_pready]
 
 # apb_pclk to clk
 # the request enters the clk domain through the two flops of request_cell. The bound of one clk
