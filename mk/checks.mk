@@ -124,13 +124,21 @@ correlation-check: correlation-global
 		WIRE_OUT=$(PHYSCHECKS)/correlation/routed_lengths.csv $(CHECK_OPENROAD) scripts/wire_layers.tcl,wire lengths)
 	@$(call run_check,correlation_signoff_slacks,$(CHECK_ENV) ENDPOINT_ODB=$(CHECK_ODB) ENDPOINT_PARASITICS=$(SIGNOFF_SPEF) \
 		ENDPOINT_OUT=$(PHYSCHECKS)/correlation/signoff_slacks.csv $(CHECK_OPENROAD) scripts/endpoint_slacks.tcl,endpoints)
-	@status=0; \
+	@missed=""; \
 	python3 scripts/correlation.py capacitance --rc tech/rc.csv \
 		--global-lengths $(PHYSCHECKS)/correlation/global_lengths.csv \
-		--routed-lengths $(PHYSCHECKS)/correlation/routed_lengths.csv --spef $(SIGNOFF_SPEF) || status=1; \
+		--routed-lengths $(PHYSCHECKS)/correlation/routed_lengths.csv --spef $(SIGNOFF_SPEF); cap=$$?; \
 	python3 scripts/correlation.py slack --global-slacks $(PHYSCHECKS)/correlation/global_slacks.csv \
-		--signoff-slacks $(PHYSCHECKS)/correlation/signoff_slacks.csv || status=1; \
-	exit $$status
+		--signoff-slacks $(PHYSCHECKS)/correlation/signoff_slacks.csv; slack=$$?; \
+	for part in correlation_cap:$$cap correlation_slack:$$slack; do \
+		case $${part#*:} in \
+			0) ;; \
+			1) missed="$${missed:+$$missed, }$${part%%:*}" ;; \
+			*) echo "ERROR correlation-check: $${part%%:*} exited $${part#*:}"; exit 2 ;; \
+		esac; \
+	done; \
+	if [ -n "$$missed" ]; then echo "FAIL correlation-check: $$missed"; exit 1; fi; \
+	echo "PASS correlation-check"
 
 # a measurement, not a check: each net's worst wire delay to its loads at the
 # global route against the sign-off extraction, by the net's load count
@@ -168,6 +176,6 @@ stage-margin-check-selftest:
 	@awk -F, -v OFS=, '$$1 == "placement" {$$2 += 1000} {print}' tech/margins.csv > $(PHYSCHECKS_SELFTEST)/margins.csv
 	@$(call expect_fail,stage_margins,$(CHECK_ENV) python3 scripts/stage_margins.py --results $(CHECK_RESULTS) \
 		--margins $(PHYSCHECKS_SELFTEST)/margins.csv --logs $(PHYSCHECKS_SELFTEST)/stage_margins --stages placement)
-	@grep -q "^FAIL stage_margins placement setup" $(PHYSCHECKS_SELFTEST)/stage_margins.log || \
+	@grep -q "^FAIL stage_margin_placement_setup: " $(PHYSCHECKS_SELFTEST)/stage_margins.log || \
 		{ echo "raised margin not caught"; exit 1; }
 	@echo "stage margin check caught the raised placement margin"

@@ -32,6 +32,7 @@ flow_pid=$!
 
 step model-test make model-test
 step tech-check make tech-check
+step own-checks-selftest make own-checks-selftest
 step signoff-function signoff run $config -j 6 --out build/signoff/ci-function --only lock,design,bench,coverage,mutants
 
 echo "=== flow (waiting)"

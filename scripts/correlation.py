@@ -123,9 +123,9 @@ def check_capacitance(args):
     print(f"nets: {len(global_lengths)} global-routed, {len(spef)} extracted, {len(missing)} global-routed with wire "
           f"but absent from the SPEF ({missing_cap:.1f} fF); {unrouted:.1f} fF extracted on nets without routed wire")
     if total_global <= 0 or missing_cap > 0.01 * total_global:
-        print(f"FAIL correlation_cap: the SPEF does not match the global-routed nets "
+        print(f"ERROR correlation_cap: the SPEF does not match the global-routed nets "
               f"(first missing: {', '.join(missing[:5])})")
-        return 1
+        return 2
 
     failures = []
     print(f"{'layer':6} {'global route (fF)':>18} {'extracted (fF)':>15} {'difference':>11}")
@@ -169,8 +169,8 @@ def check_slack(args):
     worst |= set(sorted(signoff_slacks, key=signoff_slacks.get)[:args.count])
     missing = sorted(endpoint for endpoint in worst if endpoint not in global_slacks or endpoint not in signoff_slacks)
     if missing:
-        print(f"FAIL correlation_slack: {len(missing)} endpoints timed on one side only: {', '.join(missing[:5])}")
-        return 1
+        print(f"ERROR correlation_slack: {len(missing)} endpoints timed on one side only: {', '.join(missing[:5])}")
+        return 2
 
     differences = sorted(((global_slacks[endpoint] - signoff_slacks[endpoint], endpoint) for endpoint in worst),
                          key=lambda item: -abs(item[0]))
@@ -251,8 +251,8 @@ def main():
     try:
         return check(args)
     except (OSError, ValueError, KeyError, Unreadable) as error:
-        print(f"FAIL {key}: cannot run: {error}")
-        return 1
+        print(f"ERROR {key}: cannot run: {error}")
+        return 2
 
 
 if __name__ == "__main__":

@@ -24,7 +24,7 @@ def read_margins(path):
         margins[row["stage"]] = row
     missing = set(STAGES) - set(margins)
     if missing:
-        raise SystemExit(f"FAIL stage-margin-check: {path} has no row for {', '.join(sorted(missing))}")
+        raise SystemExit(f"ERROR stage-margin-check: {path} has no row for {', '.join(sorted(missing))}")
     return margins
 
 
@@ -62,14 +62,15 @@ def main():
     margins = read_margins(args.margins)
     args.logs.mkdir(parents=True, exist_ok=True)
     failures = []
+    errors = 0
     for stage in args.stages.split(","):
         if stage not in STAGES:
-            raise SystemExit(f"FAIL stage-margin-check: unknown stage {stage}")
+            raise SystemExit(f"ERROR stage-margin-check: unknown stage {stage}")
         row = margins[stage]
         slacks, problem = stage_slacks(stage, args.results, args.logs)
         if problem:
-            print(f"FAIL stage_margins {stage}: {problem}")
-            failures.append(stage)
+            print(f"ERROR stage-margin-check: {stage}: {problem}")
+            errors += 1
             continue
         checks = [("setup", float(row["setup_margin_ps"]))]
         if row["hold_repaired"] == "yes":
@@ -80,10 +81,12 @@ def main():
         for check, margin in checks:
             value, endpoint = slacks[check]
             passed = value >= margin
-            print(f"{'PASS' if passed else 'FAIL'} stage_margins {stage} {check}: worst slack {value:.1f} ps at {endpoint}, "
+            print(f"{'PASS' if passed else 'FAIL'} stage_margin_{stage}_{check}: worst slack {value:.1f} ps at {endpoint}, "
                   f"margin {margin:.0f} ps")
             if not passed:
-                failures.append(f"{stage} {check}")
+                failures.append(f"stage_margin_{stage}_{check}")
+    if errors:
+        return 2
     if failures:
         print(f"FAIL stage-margin-check: {', '.join(failures)}")
         return 1
