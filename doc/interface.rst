@@ -238,8 +238,10 @@ Throughput
 ~~~~~~~~~~
 
 Pages are granted round robin between ``host_`` and ``gc_``, one whole page
-per grant, with no idle cycle between pages when the other port has a beat
-waiting. A port that is granted accepts one beat per cycle. A patching page
+per grant, with no idle cycle between pages when the other port has a beat waiting. A
+page of the other port whose first beat is taken on or before the edge that
+takes the last beat of the page in progress goes next. Otherwise the order of
+the two ports' pages is free. A port that is granted accepts one beat per cycle. A patching page
 whose patch is applied is accepted at one beat every two cycles, and one whose
 patch is skipped at one beat per cycle. A running drain never slows an
 ingress stream whose offsets increase by one per beat, except for one cycle
@@ -404,9 +406,10 @@ every slot event once. Both use ``cmd_rsp_``.
      - command id
      - ACK and REFUSED: the command's id. Events: 0
 
-Fields that the kind does not use are zero. An OPEN of a slot whose DRAINED
-or ABORTED event has not been sent yet waits for that event, so its ACK
-follows it. CLOSED is sent when the slot
+Fields that the kind does not use are zero. An OPEN waits, unexecuted,
+while an event of its slot has not yet been offered on ``cmd_rsp_``. It then
+takes effect, its response gives the slot's state at that moment, and it
+follows those events. CLOSED is sent when the slot
 becomes CLOSED, DRAINED when its last word has been cleared (its parity page
 is then complete in the output FIFO), and ABORTED when an aborted slot has
 been cleared and has become FREE.
@@ -476,7 +479,7 @@ write clears the counter whatever data is written.
    * - 0x008
      - ``STATUS``
      - RO
-     - ``[0]`` ready (memory clearing after reset has ended), ``[1]`` drain busy, ``[6:4]`` slot being drained or aborted, ``[7]`` a page is in progress
+     - ``[0]`` ready (memory clearing after reset has ended), ``[1]`` drain engine busy (a drain or an abort), ``[6:4]`` slot of the current or last drain or abort (0 after ``rst_n``), ``[7]`` a page is in progress
    * - 0x010 + 4 s
      - ``SLOT_STATE[s]``
      - RO
@@ -515,8 +518,7 @@ write clears the counter whatever data is written.
      - ``[15:0]`` beats of both ports discarded after ``rst_n`` (see `Beat tags`_)
 
 ``SLOT_STATE`` and ``SLOT_COUNT`` exist for slots 0 to ``NUM_SLOTS-1``.
-The handle, stripe and counts of a FREE slot are not defined, nor is
-``STATUS[6:4]`` while ``STATUS[1]`` is low.
+The handle, stripe and counts of a FREE slot are not defined.
 The addresses of other slots are unused. Counters are 16 bits and stop at
 0xFFFF. A write and an increment on the same ``clk`` edge leave the counter
 at the increment alone (the clear comes first). A counter counts the
@@ -536,9 +538,9 @@ cycles after the second ``clk`` edge at which it is high, ``host_tready``,
 ``cmd_rsp_valid`` are low from the moment ``rst_n`` falls, without waiting
 for a clock edge. After it every slot is FREE with every word zero, the FIFO
 is empty, no response or event is pending, every counter is zero and
-``STATUS.ready`` is 1. A parity page that was being sent is lost. APB
-accesses that start while the ``clk`` domain is in reset complete with
-``apb_pslverr`` high (reads return 0) and change nothing. An access that is in
+``STATUS.ready`` is 1. A parity page that was being sent is lost. APB accesses that start while the ``clk`` domain is in reset complete with
+``apb_pslverr`` high (reads return 0) and change nothing, unless the
+``apb_pclk`` domain is itself leaving reset (below). An access that is in
 progress when ``rst_n`` falls completes in one of two ways, depending on how
 far its request had crossed into the ``clk`` domain: with ``apb_pslverr`` high
 and no change if the ``clk`` domain had not yet taken it, or normally, with
@@ -546,8 +548,10 @@ the register contents from before the reset, if it had. A write taken then is
 cleared by the reset with the rest of the ``clk`` domain. The APB side sees the ``clk`` domain leave
 reset at most 20 ``clk`` cycles plus 3 ``apb_pclk`` cycles after ``rst_n``
 rises, so an access that starts in the first ``apb_pclk`` cycle after the rise
-also completes with ``apb_pslverr``. An access that starts later completes
-normally, and no write is ever applied twice. This holds for a pulse on
+also completes with ``apb_pslverr``. An access that starts more than 20
+``clk`` cycles plus 3 ``apb_pclk`` cycles after the rise completes normally,
+and one that starts between the two may complete either way. No write is
+ever applied twice. This holds for a pulse on
 ``rst_n`` of any width, since the ``clk`` domain reports itself out of reset
 only 16 ``clk`` cycles after its reset synchronizer releases, which is longer
 than an ``apb_pclk`` period. A page that a source resumes after ``rst_n`` in
@@ -558,8 +562,11 @@ mid-page, at an offset other than 0, is discarded up to its ``tlast`` beat
 ``apb_pready`` is low and no access is taken. The first access after it
 waits two more ``apb_pclk`` cycles for the acknowledge synchronizer to settle. The slots, the memory, the
 counters and the ``clk`` ports are not affected. A write that the ``clk``
-domain had already applied stays applied. The first access after
-``apb_presetn`` rises completes normally.
+domain had already applied stays applied. An access that starts while
+``apb_presetn`` is low, or before its two extra cycles have passed, is
+checked against the ``clk`` domain's reset state only after they end: it
+completes normally if the APB side has seen the ``clk`` domain leave reset by
+then, else with ``apb_pslverr``.
 
 Meeting requests
 ----------------
@@ -584,6 +591,8 @@ Meeting requests
      - the command acts first. A page's slot check sees every command accepted up to the edge that takes its first beat, or, for a page that waited for the grant, up to the edge after the last beat of the page before it
    * - a discarded beat and the other port's page
      - the discarded beat is accepted and dropped without the grant, and the page goes on
+   * - a CLOSE or RELEASE and the last beat of a page of its slot
+     - a command accepted before the edge that takes the last beat acts first. From that edge until the beat has been written, the order is free
    * - a CLOSE and the page end that reaches the count, on one edge
      - the page end wins. CLOSE is refused if it is accepted after the slot has closed, else it is pending and then dropped. One CLOSED event
    * - a response and an event on one edge

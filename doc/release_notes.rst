@@ -5,8 +5,12 @@ Release 1.0
 -----------
 
 Release 1.0 of the parity-delta engine is the block as ``make signoff`` builds
-it at commit c2f5057, whose stage inputs are those of 0e2bdc3. It is signed
-off. Every figure below comes from the run of 0e2bdc3: ``make signoff`` on a
+it at commit c2f5057, whose stage inputs are those of 0e2bdc3. It is not signed off: the sign-off
+command gives SIGNOFF PASS, and four items of the project's own checks miss
+(Open items below): ``clk`` insertion 419.8 ps against
+350 ps, the SRAM clock offsets 9.4 to 25.4 ps against 10 to 20 ps, the slack
+part of the correlation (36 of 250 endpoints over 15 ps) and the stage
+margins. Every figure below comes from the run of 0e2bdc3: ``make signoff`` on a
 clean clone of 0e2bdc3 in an empty build folder with an empty HOME, brought
 to c2f5057 after a session stop during the detailed route and resumed in the
 same checkout, which kept every stage up to the global route by its content

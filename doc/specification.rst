@@ -178,9 +178,11 @@ page_arbiter
 ~~~~~~~~~~~~
 
 The arbiter grants one whole page at a time, from its first beat to its
-``tlast`` beat, round robin between the two ports. When the other port has a
-beat waiting at a page end, the grant moves in the same cycle and no idle
-cycle is inserted. Its registers are the granted port, a page-open flag and
+``tlast`` beat, round robin between the two ports. When the other port has a beat waiting at a page end, the grant moves in the
+same cycle and no idle cycle is inserted. A page of the other port whose first
+beat is taken on or before the edge that takes the last beat of the page in
+progress goes next; otherwise the order of the two ports' pages is free
+(Interface, Throughput). Its registers are the granted port, a page-open flag and
 the port served last.
 
 dispatch
@@ -390,8 +392,9 @@ of different slots are sent lowest slot first, and CLOSED goes before DRAINED
 or ABORTED of the same slot. A slot has at most one event of each kind
 pending, so the flags cannot overflow. A queue in order of occurrence would
 need ``2 * NUM_SLOTS + 1`` entries (Model checking, Findings and decisions).
-An OPEN of a slot whose DRAINED or ABORTED event has not been sent waits,
-unexecuted, until that event has gone, which keeps the events and fields of
+An OPEN waits, unexecuted, while an event of its slot has not yet been offered
+on ``cmd_rsp_``. It then takes effect, its response gives the slot's state at
+that moment, and it follows those events, which keeps the events and fields of
 one slot in order (Interface, Responses and events).
 
 apb_slave and register_file
@@ -439,7 +442,8 @@ no reset, and without these two rules an acknowledge left over from before an
 the ``clk`` domain in one cycle, and a read returns a consistent value. A
 counter write clears the counter, and an increment on the same edge leaves it
 at the increment alone. While no drain or abort runs, ``STATUS[6:4]`` shows
-the slot of the last one.
+the slot of the last one (0 after ``rst_n``), and ``STATUS[1]`` is high during a
+drain and during an abort.
 
 Bank pipeline
 -------------
@@ -730,9 +734,9 @@ is the only logic between a port register and its pin.
      - not reset
 
 After ``rst_n`` rises, the slices clear their banks in 256 cycles while
-``host_tready``, ``gc_tready`` and ``cmd_ready`` stay low. They rise at the
-259th ``clk`` edge with ``rst_n`` high (two synchronizer edges, 256 clearing
-cycles and one more), and ``STATUS.ready`` rises one cycle earlier. A FREE
+``host_tready``, ``gc_tready`` and ``cmd_ready`` stay low. They rise at the 258th ``clk`` edge with ``rst_n`` high (two synchronizer edges
+and 256 clearing cycles), so the first transfer is taken at the 259th, and
+``STATUS.ready`` rises at the 257th. A FREE
 slot then holds zero, whatever state the SRAMs powered up in.
 
 The reset state of the ``clk`` domain is synchronized into ``apb_pclk``. While

@@ -23,7 +23,11 @@ the west strip, along the middle channel and into the channels.
 
 ## Status
 
-The block is signed off: `make signoff` on a clean clone of 0e2bdc3 in an
+The block is not signed off. The sign-off command gives SIGNOFF PASS, and
+three of the project's own checks miss, each in the pending list: `clk`
+insertion (419.8 ps in 1.0, 398.0 ps on the run of 31cddd0, against
+350 ps), the slack part of the correlation and the stage margins (below).
+`make signoff` on a clean clone of 0e2bdc3 in an
 empty build folder with an empty HOME gave `SIGNOFF PASS parity_delta_engine:
 28 passed` (not applicable: lock, frozen, antenna, rebuilt, levels, faults),
 and `signoff run --release` on the same database gave SIGNOFF PASS too. A
@@ -94,8 +98,10 @@ at 6, 8 and 10 banks, the constraints of both modes, placement within the
 floorplan, routing with no router violations, DRC and LVS, equivalence,
 crossings, gate-level simulation, IR drop, setup and hold in both modes,
 clock skew, the port register window and clock pin slew, the SRAM clock
-offsets (on the latest run), slew and capacitance limits, the hand-off views with their model check, sign-off as a
-whole, and the project's own checks with their self-tests.
+offsets (on the latest run), slew and capacitance limits, the hand-off views with their model check, the
+sign-off command's verdict (SIGNOFF PASS), and the self-tests of the
+project's own checks. The block is not signed off while the own checks below
+miss.
 
 Open, with what is known of each:
 
