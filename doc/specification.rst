@@ -1310,9 +1310,15 @@ Modes
 
 ``test_mode`` is held by case analysis in each mode, and ``scan_en`` at the
 port in ``func`` and at the scan flops' SE pins in ``shift``. Both
-modes are timed at the SS and FF corners. Crossings between the clocks and
-reset paths are bounded at one ``clk`` period without a hold check. In
-``shift`` both clocks are timed as one 100 MHz source.
+modes are timed at the SS and FF corners. Crossings between the clocks are
+bounded at one ``clk`` period without a hold check, and so is every path from
+a reset pin in ``func``: to the reset synchronizers, through their clear arcs,
+which the constraints enable in the timer, to the registers that take the
+synchronized reset, and from ``rst_n`` to ``host_tready``, ``gc_tready``,
+``cmd_ready``, ``parity_tvalid`` and ``cmd_rsp_valid`` with each port's output
+delay counted. The path from ``apb_presetn`` to ``apb_pready`` is bounded at
+one ``apb_pclk`` period with its output delay counted. In ``shift`` both
+clocks are timed as one 100 MHz source.
 
 The scan flop's Liberty gives both D and SI a hold check without a condition,
 beside the checks that need SE low (for D) or high (for SI), and case analysis
