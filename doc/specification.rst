@@ -1318,7 +1318,12 @@ synchronized reset, and from ``rst_n`` to ``host_tready``, ``gc_tready``,
 ``cmd_ready``, ``parity_tvalid`` and ``cmd_rsp_valid`` with each port's output
 delay counted. The path from ``apb_presetn`` to ``apb_pready`` is bounded at
 one ``apb_pclk`` period with its output delay counted. In ``shift`` both
-clocks are timed as one 100 MHz source.
+clocks are timed as one 100 MHz source. ``test_mode`` at 1 leaves the
+synchronizer flops' state unread, which the ``shift`` constraints confirm on
+every reading (no timing path starts at a second synchronizer flop), so their
+removal check is not judged in ``shift``: a hold delay added for it would
+lengthen the functional assertion path through the same flops, and the
+functional reset that follows a scan test clears them again.
 
 The scan flop's Liberty gives both D and SI a hold check without a condition,
 beside the checks that need SE low (for D) or high (for SI), and case analysis

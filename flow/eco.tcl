@@ -205,6 +205,14 @@ if { [info exists ::env(ECO_SLACKS_OUT)] } {
     }
     puts $slacks "[[sta::sta_to_db_net $net] getName] $slack"
   }
+  # nets driven by an input port, such as rst_n, whose paths are bounded from the port
+  foreach port [all_inputs] {
+    set bterm [$block findBTerm [get_full_name $port]]
+    if { $bterm eq "NULL" || [$bterm getNet] eq "NULL" || [catch {get_property $port slack_max} slack] || $slack eq "" } {
+      continue
+    }
+    puts $slacks "[[$bterm getNet] getName] $slack"
+  }
   close $slacks
 }
 

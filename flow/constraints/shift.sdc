@@ -85,3 +85,21 @@ set_input_delay {*}$outside -max $port_budget $clk_inputs
 set_input_delay {*}$outside -min 0 $clk_inputs
 set_output_delay {*}$outside -max $port_budget $clk_outputs
 set_output_delay {*}$outside -min 0 $clk_outputs
+
+# reset synchronizers
+# test_mode at 1 selects the reset pin in each reset synchronizer, so the synchronizer flops'
+# state is read by nothing while shifting: no timing path starts at a second synchronizer flop,
+# which is confirmed here on every reading. A release of rst_n or apb_presetn near a clock edge
+# can then upset only those flops, and the functional reset that follows a scan test clears them
+# again. Their removal check is therefore not judged in this mode: a hold delay added for it
+# would lengthen the functional assertion path from the reset pins through these flops to the
+# ready and valid outputs (Specification, Constraints).
+set synchronizer_flops [get_cells -quiet {*_reset.first_stage* *_reset.second_stage*}]
+set synchronizer_outputs [get_cells -quiet {*_reset.second_stage*}]
+if {![llength $synchronizer_outputs]} {
+    error "no reset synchronizer flop matches *_reset.second_stage*"
+}
+if {[llength [find_timing_paths -from $synchronizer_outputs -path_delay min_max -group_path_count 1]]} {
+    error "a timing path starts at a reset synchronizer's second flop with test_mode at 1"
+}
+set_false_path -hold -to [get_pins -of_objects $synchronizer_flops -filter "lib_pin_name == RESETN"]
