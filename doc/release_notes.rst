@@ -103,7 +103,9 @@ paths, their hold, power and IR drop) are estimates.
 After 1.0
 ---------
 
-Main has changed since 1.0 in ways that no full run has shown yet. The own
+Main has changed since 1.0, and the clean run of d98975a is the first full
+run with every change below (run record Reset assertion paths: run of
+c1fd590 and clean run of d98975a). The own
 checks' stage timing reads the constraints again once its parasitics are in
 place, and the clock-tree stage reports functional timing after its
 shift-mode session (a4c4441). The ECO's functional round trims the SRAM
@@ -130,6 +132,17 @@ SS. Since 141c51e, ``scan_en`` has a buffer tree of its own and the
 ``shift`` constraints hold the scan flops' SE pins instead of the port, so
 sign-off itself now times the gated flops and ``scan_en`` in ``shift``. A
 rebuild of main therefore does not give the figures of 1.0.
+
+The constraints of 1.0 did not time the assertion of the resets: the timer
+leaves the reset synchronizers' clear arcs out unless they are enabled, so
+the paths from ``rst_n`` and ``apb_presetn`` to the gated ready and valid
+outputs were bounded by nothing, and the timing models of 1.0 have no arc
+for them. Since c1fd590 the ``func`` constraints enable those arcs and bound
+each path within one period less the port's output delay, and since d98975a
+the ``shift`` constraints leave the synchronizers' removal check unjudged.
+The clean run of d98975a reads ``rst_n`` to ``parity_tvalid`` at 458.2 ps
+against 557 ps at SS, and its timing models carry the arcs (run record Reset
+assertion paths: run of c1fd590 and clean run of d98975a).
 
 Before 1.0
 ----------

@@ -399,18 +399,36 @@ design area that OpenROAD reports (macros, taps and cells).
      - 79,560 die, 13,262 cells
    * - ``scan_en`` tree, shift case on the SE pins (Clean run of 3a69260 with the scan_en tree)
      - 3a69260 (synthesis and floorplan from 141c51e, same stage inputs)
-     - ECO (in progress); the detailed route was killed by the memory limit, started again and finished with 0 violations
+     - ECO, not finished (build not kept); the detailed route was killed by the memory limit, started again and finished with 0 violations
      - 50.7
      - 0
      - 25.5
      - 0
      - 0 (router)
      - 42,123
+   * - reset assertion paths timed (Reset assertion paths: run of c1fd590 and clean run of d98975a)
+     - c1fd590
+     - ECO; setup -71.4 ps at SS after the route round (``rst_n`` to ``parity_tvalid`` behind a shift hold buffer); sign-off stopped
+     - 50.0
+     - 0
+     - 25.8
+     - 0
+     - 0 (router)
+     - 42,143
+   * - clean run of d98975a (Reset assertion paths: run of c1fd590 and clean run of d98975a), sign-off's own figures, SIGNOFF FAIL on the record of the exceptions alone
+     - d98975a (sign-off and own checks at 2eb1ed3, same stage inputs)
+     - sign-off
+     - 26.8
+     - 0
+     - 6.1 (shift), 12.3 (func)
+     - 0
+     - pass
+     - 79,560 die, 13,293 cells
 
 The records are ``place_first.rst``, ``place_second.rst``, ``cts_first.rst``,
 ``cts_second.rst``, ``cts_third.rst``, ``route_first.rst``, ``signoff_first.rst``,
 ``signoff_second.rst``, ``cts_trunk.rst``, ``eco_first.rst``, ``cts_direct.rst``,
-``eco_second.rst``, ``signoff_third.rst``, ``rebuild_gr.rst``, ``clock_layers.rst``, ``tap_balance.rst``, ``signoff_fourth.rst``, ``signoff_fifth.rst``, ``signoff_sixth.rst``, ``signoff_seventh.rst``, ``fanout_trial.rst``, ``signoff_eighth.rst`` and ``scan_enable_tree.rst`` in this folder, and ``signoff.csv`` holds the main
+``eco_second.rst``, ``signoff_third.rst``, ``rebuild_gr.rst``, ``clock_layers.rst``, ``tap_balance.rst``, ``signoff_fourth.rst``, ``signoff_fifth.rst``, ``signoff_sixth.rst``, ``signoff_seventh.rst``, ``fanout_trial.rst``, ``signoff_eighth.rst``, ``scan_enable_tree.rst`` and ``signoff_ninth.rst`` in this folder, and ``signoff.csv`` holds the main
 figures that sign-off's record check compares, which the run of 0e2bdc3 met
 within 2%. From the clock tree
 on, setup and hold are with propagated clocks and after the stage's repair

@@ -110,3 +110,7 @@ ps.
 
 The ECO's route round, the final stage, the hand-off views, sign-off and
 the own checks of this run had not finished when this record was written.
+They never finished: the build folder of this run was not kept. The same
+changes reached sign-off in the clean run of d98975a (run record Reset
+assertion paths: run of c1fd590 and clean run of d98975a), whose shift setup
+at SS reads +1,521.2 ps with ``scan_en`` timed to the clock gates' enables.
