@@ -70,11 +70,10 @@ Release 1.0 is c2f5057, whose figures come from the run of 0e2bdc3
 (doc/release_notes.rst). It is not signed off either: the sign-off command
 gave SIGNOFF PASS, and `clk` insertion (419.8 ps), the SRAM clock offsets
 (9.4 to 25.4 ps), the slack part of the correlation and the stage margins
-missed. CI on a clean clone of 8a69558 with an empty HOME passed its seven
-steps in 27 minutes. The later commits change the ECO's slack list and the
-`shift` constraints (d98975a), documents, run records, the pending list and
-the record of sign-off's figures; CI on a clean clone of 998ffed is not yet
-recorded here.
+missed. CI on a clean clone of 998ffed, which holds all code of the run of
+d98975a, with an empty HOME passed its seven steps in 25 minutes; the later
+commits change only documents, run records and the record of sign-off's
+figures.
 
 | target (the specification's) | measured (clean run of d98975a unless named) | state |
 |---|---|---|
