@@ -415,7 +415,7 @@ design area that OpenROAD reports (macros, taps and cells).
      - 0
      - 0 (router)
      - 42,143
-   * - clean run of d98975a (Reset assertion paths: run of c1fd590 and clean run of d98975a), sign-off's own figures, SIGNOFF FAIL on the record of the exceptions alone
+   * - clean run of d98975a (Reset assertion paths: run of c1fd590 and clean run of d98975a), sign-off's own figures, SIGNOFF FAIL on the record of the exceptions alone, then SIGNOFF PASS on the same database with the record renewed
      - d98975a (sign-off and own checks at 2eb1ed3, same stage inputs)
      - sign-off
      - 26.8

@@ -172,9 +172,13 @@ The two new exceptions are the bound from ``apb_presetn`` to ``apb_pready``
 (10 ns, the longest bound now) and the ``shift`` false path at the
 synchronizers' removal checks. ``signoff run --only exceptions --record`` on
 the same database (12 min 18 s at 8 jobs) passed the exceptions check again
-and wrote the three figures to ``runs/signoff.csv``. A full sign-off of the
-same database with the renewed record was started after it; its verdict is
-not part of this record.
+and wrote the three figures to ``runs/signoff.csv``. A full ``signoff run`` of
+the same database with the renewed record (``--out build/signoff/full2``,
+8 jobs, 59 min) then gave::
+
+   SIGNOFF PASS parity_delta_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+with the record at 20 of 20 and the same figures as below.
 
 Figures of the sign-off command, from its report:
 

@@ -33,7 +33,10 @@ check's three misses are the exceptions' figures (20 exceptions against 18,
 34,303 excepted endpoints against 32,506, longest bound 10 ns against
 0.937 ns), which the constraint changes below move. `signoff run --only exceptions
 --record` on the same database wrote those three figures to
-runs/signoff.csv; no full sign-off has yet been run with the renewed record. Of the
+runs/signoff.csv, and a full `signoff run` of the same database with the
+renewed record then gave `SIGNOFF PASS parity_delta_engine: 28 passed`
+(not applicable: lock, frozen, antenna, rebuilt, levels, faults), with the
+same figures. Of the
 project's own checks these items miss, each with a row of its own in the
 pending list: `clk` insertion (394.1 ps against 350 ps), the slack part of
 the correlation (33 of 254 endpoints over 15 ps, worst +134.3 ps) and four
